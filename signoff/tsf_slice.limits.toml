@@ -1,0 +1,36 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_slew_ns = 0.090
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.005, 0.033]
+
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeregfile_128x64 = 3.0
