@@ -21,6 +21,10 @@ package tsf_pkg;
   localparam int DISP_CREDITS = 2;     // one per stream buffer
   localparam int ROW_CREDITS = 8;      // merger input FIFO depth per slice
 
+  // ROW QUEUES
+  localparam int LANE_INFLIGHT = 6;    // rows a lane may still emit after row_stall rises
+  localparam int ROW_QUEUE_DEPTH = 12;
+
   // HEADER BEAT FIELDS
   localparam int H_SERIES_LSB = 0;
   localparam int H_QUERY_LSB = 32;
