@@ -28,7 +28,7 @@ identical hardened slices (``tsf_slice``). In normal operation:
   block's last row.
 
 Everything seen at the ports and registers, with the outcome wherever two
-requests meet, is in the interface note (``doc/interface.rst``). This
+requests meet, is in the interface note (Michigan-TSF interface). This
 specification covers how the block meets it: units and pipeline, throughput
 and latency, memories, clocks and resets, floorplan, power and timing.
 
