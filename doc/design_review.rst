@@ -105,10 +105,10 @@ First review
      - ``test=ring`` (reads and writes a register at every stop).
    * - R10
      - Dispatch pins cannot all sit under the lane that they feed, because
-       every shared dispatch pin feeds both lanes.
+       every dispatch pin feeds both lanes.
      - low
-     - Shared dispatch pins centred between the lanes, each lane's credit pin
-       on its own side.
+     - Dispatch pins centred between the lanes, each lane's credit pin on its
+       own side.
      - The floorplan check of pin sides in CI.
 
 The review also recounted and found sound the 26 SRAMs, the slice macro area
