@@ -29,8 +29,7 @@ identical hardened slices (``tsf_slice``). In normal operation:
 
 Everything seen at the ports and registers, with the outcome wherever two
 requests meet, is in the interface note (Michigan-TSF interface). This
-specification covers how the block meets it: units and pipeline, throughput
-and latency, memories, clocks and resets, floorplan, power and timing.
+specification covers how the block meets it.
 
 Block format
 ------------
@@ -213,9 +212,12 @@ Why a row queue per lane
 At 50% selectivity the two lanes of a slice make one row per cycle on
 average, exactly what the FIFO's write port takes. When both pass a row in
 the same cycle one of them must wait. We counted this with a small Markov
-chain: two lanes that each pass a point with probability 0.5, a queue of
-depth *d* per lane, one row written per cycle from the fuller queue, and a
-lane that stops while its queue is full.
+chain with these rules:
+
+* each of the two lanes passes a point with probability 0.5,
+* each lane has a queue of depth *d*,
+* one row is written per cycle, from the fuller queue,
+* a lane stops while its queue is full.
 
 .. list-table:: Decode rate against queue depth, 50% selectivity
    :header-rows: 1
@@ -336,7 +338,7 @@ in flight during one credit round trip.
 
 An entry freed in cycle 0 is filled again in cycle 8, so 8 entries sustain
 one row per cycle. A second spine bank on the row bus would add two cycles to
-the round trip and need 10 credits. At 131 bits a row the four FIFOs hold
+the round trip and need 10 credits. At about 130 bits a row the four FIFOs hold
 about 4,200 flops, about 1,000 more than the first estimate of the top's
 cells allowed for.
 
@@ -372,9 +374,11 @@ Memories
      - 8
      - ``tsf_rf_128x64``
 
-At ``LANES`` = 2 this is 26 SRAMs. Each sits behind its wrapper, and the
-project's behavioral models in ``tb/models/`` follow the read-before-write
-behaviour described there.
+At ``LANES`` = 2 this is 26 SRAMs. Each sits behind its wrapper, with a
+behavioral model of the project's own in ``tb/models/``. A read returns the
+addressed word one cycle later, a read and a write of one address in one
+cycle return the old word, and read data is undefined after a cycle without
+a read.
 
 The macros' Liberty views are typical only. Every macro timing figure is
 therefore an estimate and carries a 10% derate, in the constraints and in
@@ -485,8 +489,9 @@ at the synchronizer included.
      - Needs
    * - The top's first reset register and a slice's last one must be in reset
        in the same cycle, so that no row or credit in flight survives. Between
-       them lie the gate enable register and the gate latch (2) and the spine
-       register, slice boundary register and slice reset register (4)
+       them lie the gate enable register and the gate latch (2), and the
+       top's reset register, the spine register, the slice boundary register
+       and the slice's reset fanout register (4)
      - 8
    * - A crossing cut after its core half raised the acknowledge. The ring
        half may have seen it, and then drops its request within three
@@ -531,7 +536,7 @@ Ready after reset
 
 ``s_axis_tready`` rises within 40 ``clk`` cycles after ``rst_n`` rises. The
 synchronizer releases within 3 cycles, the gate hold runs 32 cycles from
-there, and the ready register follows. No port accepts a transfer while the
+there, and the ready register follows, 36 cycles in all. No port accepts a transfer while the
 logic behind it is in reset. A ring stop drops packets in the first three
 ``ring_clk`` cycles after its own reset ends. Because the ring reset moves
 with the ring, a packet accepted at the top never overtakes the release.
@@ -671,30 +676,31 @@ Slice placement
 * The compactor and row FIFO sit at the middle of the south edge, beside the
   row pins. The timestamp register file is placed MY west of the compactor
   and the value register file R0 east of it, so both pin edges face it.
-* Macros are placed R0 or MY only. Each macro keeps a halo with room for hold
-  buffers on its pin edge.
+* Macros are placed R0 or MY only, each with a halo of about 1 um. The hold
+  buffers for a macro's inputs go in the logic beside its pin edge.
 
 .. list-table:: Slice pins, west to east on the south edge
    :header-rows: 1
 
    * - Group
      - Place
-   * - ``ring_in_*``, ``scan_in``, ``scan_out``, ``ring_out_*``
-     - west end
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
+       ``core_clk_req``
+     - one fifth of the edge from the west corner
    * - ``disp_credit[0]``
-     - west of the dispatch group, on lane 0's side
-   * - ``disp_*``
-     - centred between the two lanes
-   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``,
-       ``scan_en``, ``core_clk_req``
-     - at the centre
+     - just west of the dispatch group, on lane 0's side
+   * - ``disp_*``, with ``clk`` in the middle of the group
+     - centred on the edge, between the two lanes
    * - ``row_*``, ``row_credit``
-     - just east of the centre, beside the compactor
+     - centred on M3, over the channel between the register files
    * - ``disp_credit[1]``
-     - east of the row group, on lane 1's side
+     - just east of the dispatch group, on lane 1's side
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - four fifths of the edge from the west corner
 
-Pins are on M5. The 562 ports on every second M5 track (0.096 um) take about
-54 um of the edge.
+Ports other than the rows are on M5 at 0.144 um, so the dispatch group with
+the clock takes about 44 um of the 142 um edge. The 132 row pins on M3 at
+0.108 um take about 14 um.
 
 Top size
 ~~~~~~~~
@@ -703,19 +709,19 @@ The top is 2:1 with a horizontal spine. Slices 0 and 1 sit in the north row
 (R0, ports facing south), slices 2 and 3 in the south row (MX, ports facing
 north). Slice 0 is north-west, 1 north-east, 2 south-east and 3 south-west,
 so the ring and the scan chains run in a U and cross the middle of the spine
-only twice. The channel between the two slices of a row is 12 um.
+only twice. The channel between the two slices of a row is at most 12 um.
 
 * Width: 2 x 142 + 12 = 296 um of slices, with about 100 um at each end,
   about 500 um in all.
-* Height: 2 x 109 um of slices plus a spine of 32 um, 250 um.
+* Height: 2 x 109 um of slices plus a spine of about 30 um, about 250 um.
 * The dispatcher, the query table and the top's ring node and core registers
   fill the west end beside the AXI input pins. The query table is placed MY
   with its pins facing east.
 * The merger and the descriptor queue fill the east end beside the output
   pins. The descriptor queue is placed R0 with its pins facing west, toward
   the merger.
-* The clock control and the four slice gates sit at the centre of the spine,
-  each gate beside its slice's clock pin.
+* The clock control sits at the centre of the spine. Each slice gate sits
+  beside its slice's clock pin, in the middle of the slice's edge.
 
 Spine width
 ~~~~~~~~~~~
@@ -765,10 +771,12 @@ that cross the spine's middle.
 
 M3, M5 and M7 are vertical and carry the drops from the spine into the slice
 pins. We keep M2 for the spine banks' own wiring and count M4 and M6 for the
-through buses, 36.5 tracks per um. At 60% track use a spine of 32 um carries
-about 700 wires. The rest (about 80) take M2 tracks in the middle stretch,
-where no bank sits. The first estimate of about 620 wires and 30 um left out
-the descriptor writes and the second ring crossing.
+through buses, 36.5 tracks per um. At 60% track use a spine of 30 um carries
+about 660 wires on M4 and M6. The rest (about 120) take M2 in the middle
+stretch between the column banks, where no cell sits, at 16.7 wires per um.
+The first estimate of about 620 wires left out the descriptor writes and the
+second ring crossing. Should the middle stretch fill with cells, the spine
+grows to about 36 um and the top to about 255 um.
 
 The longest register-to-register hop in the spine, from the dispatcher to the
 east column's bank or from the west column's bank to the merger, is about
@@ -784,9 +792,9 @@ Pins and channels
    * - Edge
      - Ports
    * - West
-     - ``s_axis_*`` (260)
+     - ``s_axis_*`` (259)
    * - East
-     - ``m_axis_*`` (612)
+     - ``m_axis_*`` (611)
    * - South, west end
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``,
        ``test_mode``
@@ -806,7 +814,7 @@ Power
   macros' M4 supply stripes.
 * The top has its own rails and M5/M6 straps in the spine and the ends, and a
   mesh on M8 and M9 fed from bump positions given as power sources. It joins
-  each slice's M6 pins through M7 straps and vias over the slice.
+  each slice's M6 pins by via stacks from the M8 mesh over the slice.
 * The 3% static IR budget is split 2% for the top (14 mV at the typical
   0.7 V) and 1% for a slice (7 mV), because the drops of the two levels add.
 * The top's IR analysis draws each slice's own full-load power at the slice's
@@ -939,10 +947,12 @@ alone.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The only exceptions are on the crossings. Each crossing path gets a
+The only exceptions are on the crossings and the two reset pins. Each gets a
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and a
-``set_false_path -hold``, because its data is held stable by the handshake.
-No multicycle path is planned inside a clock.
+``set_false_path -hold``. Held data changes at least one ``ring_clk`` cycle
+before its request rises, and the request needs two cycles through its
+synchronizer, so one period bounds the data with margin. No multicycle path
+is planned inside a clock.
 
 Cell mix
 ~~~~~~~~
