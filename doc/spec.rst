@@ -949,10 +949,10 @@ Timing exceptions
 
 The only exceptions are on the crossings and the two reset pins. Each gets a
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and a
-``set_false_path -hold``. Held data changes at least one ``ring_clk`` cycle
-before its request rises, and the request needs two cycles through its
-synchronizer, so one period bounds the data with margin. No multicycle path
-is planned inside a clock.
+``set_false_path -hold``. Held data is stable before the request or
+acknowledge that qualifies it has passed its two-flop synchronizer, so a
+bound of one ``clk`` period keeps it well inside that window. No multicycle
+path is planned inside a clock.
 
 Cell mix
 ~~~~~~~~
