@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+-include tools/tools.mk
+
+ifndef PNR
+$(error tools/tools.mk must define PNR, the command that runs a layout script)
+endif
+
+THREADS ?= 4
+BUILD_DIR ?= build
+OPENROAD ?= openroad
+SUMS := $(BUILD_DIR)/sums
+STAGES := 1_floorplan 2_power_grid 3_scan 4_global_place 5_scan_stitch 6_detail_place
+
+.PHONY: all place ci-place abstract pictures check-floorplan test-check-floorplan clean-layout FORCE
+all: place
+
+# CONTENT SUMS
+# A stage depends on the sums of its inputs, which change only when their
+# content does, so an edit that leaves a file as it was reruns nothing.
+$(SUMS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+sums = $(addprefix $(SUMS)/,$(addsuffix .md5,$(1)))
+stage_dir = $(BUILD_DIR)/$(1)/$(2)
+stage_def = $(BUILD_DIR)/$(1)/$(2)/$(2).def
+common_inputs = flow/scripts/load.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
+
+# The top reads the slice as a hardened block, by its abstract and its SS view.
+block_views_tsf_top = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib
+block_env_tsf_top = BLOCK_LEF=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef BLOCK_LIB=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib
+
+# run LEVEL, STAGE, SCRIPT, INPUT
+define run_stage
+@mkdir -p $(call stage_dir,$(1),$(2))
+env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(4) \
+  NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=flow/constraints/$(1).sdc $(block_env_$(1)) \
+  $(PNR) $(3) > $(call stage_dir,$(1),$(2))/log.txt 2>&1 \
+  || (tail -40 $(call stage_dir,$(1),$(2))/log.txt; exit 1)
+@grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path) " $(call stage_dir,$(1),$(2))/log.txt || true
+endef
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it and saves its own.
+define level_rules
+$(call stage_def,$(1),1_floorplan): $(call sums,$(call SYNTH_NETLIST,$(1)) flow/scripts/floorplan_$(1).tcl $(call common_inputs,$(1))) $(block_views_$(1))
+	$$(call run_stage,$(1),1_floorplan,flow/scripts/floorplan_$(1).tcl,)
+
+$(call stage_def,$(1),2_power_grid): $(call sums,$(call stage_def,$(1),1_floorplan) flow/scripts/power_grid_$(1).tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),2_power_grid,flow/scripts/power_grid_$(1).tcl,$(call stage_dir,$(1),1_floorplan)/1_floorplan.odb)
+
+$(call stage_def,$(1),3_scan): $(call sums,$(call stage_def,$(1),2_power_grid) flow/scripts/scan_swap.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),3_scan,flow/scripts/scan_swap.tcl,$(call stage_dir,$(1),2_power_grid)/2_power_grid.odb)
+
+$(call stage_def,$(1),4_global_place): $(call sums,$(call stage_def,$(1),3_scan) flow/scripts/global_place.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),4_global_place,flow/scripts/global_place.tcl,$(call stage_dir,$(1),3_scan)/3_scan.odb)
+
+$(call stage_def,$(1),5_scan_stitch): $(call sums,$(call stage_def,$(1),4_global_place) flow/scripts/scan_stitch.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),5_scan_stitch,flow/scripts/scan_stitch.tcl,$(call stage_dir,$(1),4_global_place)/4_global_place.odb)
+
+$(call stage_def,$(1),6_detail_place): $(call sums,$(call stage_def,$(1),5_scan_stitch) flow/scripts/detail_place.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,$(call stage_dir,$(1),5_scan_stitch)/5_scan_stitch.odb)
+
+.PHONY: $(addprefix $(1)-,$(STAGES))
+$(foreach stage,$(STAGES),$(1)-$(stage): $(call stage_def,$(1),$(stage))
+)
+
+$(foreach stage,1_floorplan 6_detail_place,$(BUILD_DIR)/$(1)/pictures/$(stage).png: $(call stage_def,$(1),$(stage)) flow/scripts/picture.tcl
+	@mkdir -p $$(@D)
+	env LEVEL=$(1) DEF=$$< PNG=$$@ $(block_env_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+place: tsf_slice-6_detail_place tsf_top-6_detail_place
+
+# CI runs the slice through global placement and stitching, and holds it to
+# the floorplan and scan targets.
+ci-place: tsf_slice-5_scan_stitch check-floorplan
+
+pictures: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/pictures/1_floorplan.png $(BUILD_DIR)/$(level)/pictures/6_detail_place.png)
+
+# SLICE VIEWS
+abstract: $(block_views_tsf_top)
+
+$(block_views_tsf_top) &: $(call sums,$(call stage_def,tsf_slice,6_detail_place) flow/scripts/abstract.tcl $(call common_inputs,tsf_slice))
+	$(call run_stage,tsf_slice,abstract,flow/scripts/abstract.tcl,$(call stage_dir,tsf_slice,6_detail_place)/6_detail_place.odb)
+
+# FLOORPLAN AND SCAN CHECK
+# It reads the latest placed database of each level that has one.
+CHECK_STAGE ?= 5_scan_stitch
+CHECK_LEVELS ?= tsf_slice
+check_env = env LEVEL=$(1) DEF=$(call stage_def,$(1),$(CHECK_STAGE)) $(block_env_$(1))
+
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(call stage_def,$(level),$(CHECK_STAGE)))
+	$(foreach level,$(CHECK_LEVELS),$(call check_env,$(level)) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl &&) true
+
+# Each bad case edits the placed slice and must fail the check.
+FLOORPLAN_BAD := $(wildcard tests/cases/floorplan_bad/*.tcl)
+test-check-floorplan: check-floorplan
+	@for edit in $(FLOORPLAN_BAD); do \
+	  if $(call check_env,tsf_slice) EDIT=$$edit $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/tsf_slice/check_$$(basename $$edit .tcl).log 2>&1; then \
+	    echo "check passed on $$edit, which it must fail"; exit 1; \
+	  else \
+	    echo "check failed on $$edit as it must: $$(grep -m1 '^FAIL' $(BUILD_DIR)/tsf_slice/check_$$(basename $$edit .tcl).log)"; \
+	  fi; \
+	done
+	@test -n "$(FLOORPLAN_BAD)" || (echo "no bad floorplan cases"; exit 1)
+
+clean-layout:
+	rm -rf $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) abstract pictures,$(BUILD_DIR)/$(level)/$(stage)))

@@ -1,0 +1,43 @@
+source [file dirname [info script]]/load.tcl
+
+load_stage $::env(IN)
+timing_check
+
+# REPAIR
+# The scan enable reaches every flop; repair builds its buffer tree together
+# with the slew and load fixes of the functional nets.
+estimate_parasitics -placement
+repair_design
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+puts "scan enable: [llength [get_pins -of_objects $scan_enable -filter direction==input]] loads on the port net"
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AT SS
+estimate_parasitics -placement
+set report $out/timing.rpt
+check_setup -verbose -unconstrained_endpoints > $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3 >> $report
+report_tns -digits 3 >> $report
+
+# Cursor loops, each reported by name
+foreach {name pattern} $named_paths {
+  set pins [get_pins -hierarchical $pattern/D]
+  if {[llength $pins] == 0} {
+    error "no registers match $pattern for $name"
+  }
+  set path [lindex [find_timing_paths -to $pins -sort_by_slack -group_path_count 1] 0]
+  puts [format "path %s: slack %.3f ns, %d registers" $name [get_property $path slack] [llength $pins]]
+  report_checks -to $pins -path_delay max -format full -digits 3 >> $report
+}
+
+report_utilization
+report_design_area
+
+save_stage 6_detail_place

@@ -1,0 +1,284 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set out $::env(OUT)
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/settings/$level.tcl
+file mkdir $out
+
+proc read_kit {} {
+  global platform threshold_flavours macro_masters block_masters
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $threshold_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  foreach master $block_masters {
+    read_lef $::env(BLOCK_LEF)
+  }
+
+  # Slow corner only: every stage up to detailed placement is timed at SS
+  foreach flavour $threshold_flavours {
+    set vt [string map {R RVT L LVT SL SLVT} $flavour]
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+  foreach master $block_masters {
+    read_liberty $::env(BLOCK_LIB)
+  }
+}
+
+# A constraint that names no object is an error here, not a warning, so that
+# a renamed register or port stops the flow instead of silently losing a path.
+proc read_constraints {} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(SDC)} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints: $message"
+  }
+  set misses [regexp -all -line {STA-(0366|0367|0368|0369|0370|0371|0471)} $text]
+  if {$misses > 0} {
+    error "constraints: $misses lines name objects that do not exist"
+  }
+}
+
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+  # Clock nets are routed on M5 and up, whose resistance is far below the
+  # kit's default clock estimate.
+  set_wire_rc -clock -layer M5
+}
+
+proc set_cell_limits {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQN* DFFLQx4*}
+}
+
+proc load_stage {odb} {
+  read_kit
+  read_db $odb
+  read_constraints
+  set_wire_values
+  set_cell_limits
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog $out/$name.v
+}
+
+proc core_box {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  return [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+}
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+proc is_flop {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+proc supply_check {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        incr open
+        if {$open <= 10} {
+          puts "supply pin not connected: [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# Scan inputs are left open from the swap until stitching; before that their
+# SI pins are the only endpoints that may go untimed.
+proc timing_check {{open_scan_inputs 0}} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [sta::redirect_string_end]
+  set faults {}
+  set excused 0
+  set header ""
+  set items 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Warning|Error)} $line]} {
+      if {$header ne "" && $items == 0} {
+        lappend faults $header
+      }
+      set header $line
+      set items 0
+    } elseif {[regexp {^\s+(\S+)} $line -> item]} {
+      incr items
+      if {$open_scan_inputs && [string match */SI $item]} {
+        incr excused
+      } else {
+        lappend faults "$header $item"
+      }
+    }
+  }
+  if {$header ne "" && $items == 0} {
+    lappend faults $header
+  }
+  foreach fault [lrange $faults 0 19] {
+    puts "constraint gap: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] endpoints or clocks are untimed or unresolved"
+  }
+  puts "constraints: every endpoint timed ($excused open scan inputs before stitching)"
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# One row of pins along the south (y = 0) or north edge, or the west or east edge,
+# centred at the given coordinate along that edge.
+proc place_pin_row {names layer edge centre pitch} {
+  suppress_message PPL 70
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set start [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+  foreach name $names {
+    switch $edge {
+      south { set location [list $start 0] }
+      north { set location [list $start [expr {double([$die yMax]) / $dbu}]] }
+      west  { set location [list 0 $start] }
+      east  { set location [list [expr {double([$die xMax]) / $dbu}] $start] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set start [expr {$start + $pitch}]
+  }
+}
+
+proc insts_of {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc fix_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc lay_tracks_and_taps {} {
+  global platform macro_halo
+  source $platform/openRoad/make_tracks.tcl
+  align_tracks
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
+
+# Every macro lies in the core, on the 1 nm grid, in an allowed orientation,
+# placed for good and apart from the others.
+proc macro_check {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set faults 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orientation [$inst getOrient]
+    if {![$inst isFixed]} {
+      puts "macro not fixed: $name"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro outside the core: $name"
+      incr faults
+    }
+    set allowed [dict get $orientations [[$inst getMaster] getName]]
+    if {[lsearch -exact $allowed $orientation] < 0} {
+      puts "macro $name in $orientation, allowed $allowed"
+      incr faults
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        puts "macros overlap: $name and $other_name"
+        incr faults
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults > 0} {
+    error "$faults macro placement faults"
+  }
+  puts "macros: [llength $boxes] placed legally"
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Standard cells, taps included, over the core less its macros and blocks.
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + [master_area $master]}]
+    } else {
+      set cells [expr {$cells + [master_area $master]}]
+      incr count
+    }
+  }
+  lassign [core_box] x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0) - $macros}]
+  set utilization [expr {100.0 * $cells / $free}]
+  puts [format "utilization: %.1f%% (%d cells, %.0f um2 of cells, %.0f um2 free)" $utilization $count $cells $free]
+  return $utilization
+}

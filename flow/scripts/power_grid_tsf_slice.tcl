@@ -1,0 +1,36 @@
+source [file dirname [info script]]/load.tcl
+
+read_kit
+read_db $::env(IN)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 carry the rows up to the M5 and M6 straps. The M6 straps
+# become the slice's supply pins, which the top joins from above.
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer_supply
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch -offset 1.08 -spacing 0.384
+add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch -offset 1.08 -spacing 0.384
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# Memory supply pins run on M4 across each macro; the M5 straps pass over them.
+define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+supply_check
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_power_grid

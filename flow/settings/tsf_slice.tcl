@@ -1,0 +1,50 @@
+# LIBRARIES
+set threshold_flavours {R L SL}
+set macro_masters {fakeram7_64x256 fakeregfile_128x64}
+set block_masters {}
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area. Scan, the clock tree and
+# repair add about a fifth, and the routed design is held to 53%.
+set target_utilization 0.53
+set area_growth 1.20
+set aspect_ratio 1.3
+set core_margin 2.16
+set min_core_height 112.32
+set routing_layers M2-M6
+set clock_routing_layers M4-M6
+set pin_layer_port M5
+set pin_layer_rows M3
+set pin_pitch 0.144
+set row_pin_pitch 0.108
+
+# Macros are found by master and grouped by the lane that reads them. A lane's
+# two stream buffers stack against its side edge, pins toward the middle.
+set lane_pattern {lane\W*(\d+)}
+set lane_edges {0 west 1 east}
+set row_fifo_channel 16.2
+set macro_halo 1.0
+
+# POWER GRID
+set grid_layers {M5 M6}
+set strap_pitch 10.8
+set strap_width_m5 0.216
+set strap_width_m6 0.288
+set pin_layer_supply M6
+
+# SCAN
+# Chains 0 to 3 share the core clock's flops, chain 4 holds the ring clock's.
+set scan_chains {clk 4 ring_clk 1}
+set sync_first_stage meta
+
+# PLACEMENT
+set place_density 0.62
+set timing_driven 1
+
+# CHECKS
+set macro_orientations {fakeram7_64x256 {R0 MY} fakeregfile_128x64 {R0 MY}}
+set pin_edges {* south}
+set named_paths {
+  ts_cursor {*lane*u_ts_decoder*cursor*}
+  value_cursor {*lane*u_value_decoder*cursor*}
+}
