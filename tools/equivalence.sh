@@ -1,0 +1,95 @@
+#!/bin/bash
+set -euo pipefail
+
+if [ $# -lt 5 ]; then
+  echo "usage: $0 LEVEL NETLIST STAGES_DIR WORK_DIR RTL_FILES.." >&2
+  exit 2
+fi
+
+level=$1
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+work=$(realpath -m "$4")
+root=$(pwd)
+shift 4
+sources=()
+for file in "$@"; do
+  sources+=("$root/$file")
+done
+threads=${THREADS:-4}
+platform=$(realpath "$FLOW_HOME/platforms/asap7")
+
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below.
+rm -rf "$work"
+mkdir -p "$work/in/lib"
+cd "$work"
+
+# LIBRARIES
+# Every threshold flavour, since repair may use any of them.
+libs=()
+for flavour in RVT LVT SLVT; do
+  for group in INVBUF SIMPLE AO OA; do
+    file=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz | head -1)
+    gunzip -c "$file" > "in/lib/$(basename "$file" .gz)"
+    libs+=("in/lib/$(basename "$file" .gz)")
+  done
+  cp "$platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib" in/lib/
+  libs+=("in/lib/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
+done
+if [ "$level" = tsf_top ]; then
+  memories="fakeram7_64x256 fakeram_256x64"
+  boxes=(--blackbox tsf_slice)
+else
+  memories="fakeram7_64x256 fakeregfile_128x64"
+  boxes=()
+fi
+for memory in $memories; do
+  cp "$platform/lib/NLDM/$memory.lib" in/lib/
+  libs+=("in/lib/$memory.lib")
+done
+lib_flags=()
+for lib in "${libs[@]}"; do
+  lib_flags+=(--lib "$lib")
+done
+
+# REFERENCE
+# The RTL ties scan_out low and the flow drives it from the chains, so the
+# port leaves both designs and scan_en is held at 0.
+gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" --remove-port scan_out \
+  --findings in/findings.txt -o in/ref.v "${sources[@]}" > reference.log 2>&1 \
+  || { tail -20 reference.log; exit 1; }
+
+# NETLIST
+sed -e '/^\s*output\b.*\bscan_out\b/ s/output/wire/' \
+    -e '/^module /,/);/ s/\bscan_out\s*,\s*//; /^module /,/);/ s/,\s*scan_out\s*)/)/' \
+    "$netlist" > in/net.v
+cp -r "$stages" in/stages
+
+# JOB
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'ring_clk']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "threads: $threads"
+  echo "budget_wall_s: 1200"
+  echo "report_json: report.json"
+  echo "log_file: check.log"
+} > job.yaml
+
+eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
+tail -5 eqcheck.log
+if [ $status -ne 0 ]; then
+  echo "equivalence of $level: exit $status ($(realpath -s "$netlist"))"
+fi
+exit $status

@@ -1,0 +1,54 @@
+# VARIABLES FOR THE MAKEFILE
+# THREADS        threads of every tool run (pinned, so runs repeat exactly)
+# LEVELS         tsf_slice tsf_top
+# SYNTH_CMD      runs synthesis: $(SYNTH_CMD) LEVEL OUT_DIR RTL_FILES..
+# SYNTH_NETLIST  build/LEVEL/synth/netlist.v, made by the rule below for each level
+# PNR            runs a Tcl script in the place-and-route tool: $(PNR) script.tcl
+# SIM            compiles and runs a bench in four states: $(SIM) -f files.f --top TOP --seed N
+# EQ             the equivalence checker: $(EQ) --config job.yaml
+# EQ_NETLIST     netlist that eq-LEVEL proves against the RTL (default: the synthesized one)
+#
+# TARGETS
+# synth-LEVEL    build/LEVEL/synth/netlist.v with its reports beside it
+# eq-LEVEL       proves $(EQ_NETLIST_LEVEL) equal to the RTL, in build/LEVEL/eq
+# tool-versions  prints the version of each tool
+
+THREADS ?= 4
+LEVELS := tsf_slice tsf_top
+BUILD_DIR ?= build
+
+SYNTH_CMD = gatesyn tools/synth.tcl
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+SIM = poppy sim
+EQ = eqcheck
+
+SYNTH_NETLIST = $(BUILD_DIR)/$(1)/synth/netlist.v
+EQ_NETLIST_tsf_slice ?= $(call SYNTH_NETLIST,tsf_slice)
+EQ_NETLIST_tsf_top ?= $(call SYNTH_NETLIST,tsf_top)
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# SYNTHESIS
+# The slice's RTL is among the top's files, where the script reads it as a box.
+define synth_rule
+$(BUILD_DIR)/$(1)/synth/netlist.v: tools/synth.tcl flow/constraints/$(1).sdc flow/constraints/$(1)_func.sdc designs/$(1).json $(call design_files,$(1))
+	@mkdir -p $$(@D)
+	THREADS=$(THREADS) $(SYNTH_CMD) $(1) $$(@D) $(call design_files,$(1)) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
+	@grep -h "FLOW-040" $$(@D)/synth.log || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+.PHONY: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD_DIR)/%/synth/netlist.v
+
+# EQUIVALENCE
+.PHONY: $(addprefix eq-,$(LEVELS))
+$(addprefix eq-,$(LEVELS)): eq-%: $(BUILD_DIR)/%/synth/netlist.v
+	THREADS=$(THREADS) bash tools/equivalence.sh $* $(EQ_NETLIST_$*) $(BUILD_DIR)/$*/synth/stages $(BUILD_DIR)/$*/eq $(call design_files,$*)
+
+.PHONY: tool-versions
+tool-versions:
+	@gatesyn --version
+	@laypnr -version
+	@poppy --version
+	@eqcheck --version
