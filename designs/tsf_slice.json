@@ -1,0 +1,47 @@
+{
+  "top": "tsf_slice",
+  "files": [
+    "rtl/tsf_pkg.sv",
+    "rtl/tsf_sync.sv",
+    "rtl/tsf_sram_64x256.sv",
+    "rtl/tsf_rf_128x64.sv",
+    "rtl/tsf_ring_node.sv",
+    "rtl/tsf_ts_decoder.sv",
+    "rtl/tsf_value_decoder.sv",
+    "rtl/tsf_filter.sv",
+    "rtl/tsf_lane.sv",
+    "rtl/tsf_compactor.sv",
+    "rtl/tsf_row_fifo.sv",
+    "rtl/tsf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tsf_tb",
+    "files": [
+      "rtl/tsf_clock_gate.sv",
+      "rtl/tsf_sram_256x64.sv",
+      "rtl/tsf_top.sv",
+      "tb/tsf_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.g_slice[0].u_slice",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tsf_model.py",
+  "macros": ["fakeram7_64x256", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings/tsf_slice.tcl", "sdc": ["flow/constraints/tsf_slice_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

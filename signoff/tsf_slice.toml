@@ -1,0 +1,74 @@
+include = "signoff/tsf_slice.limits.toml"
+design = "designs/tsf_slice.json"
+
+[files]
+synth = "build/tsf_slice/synth/netlist.v"
+def = "build/tsf_slice/layout/final.def"
+gds = "build/tsf_slice/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tsf_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tsf_slice_shift.sdc"]
+
+# PORT BUDGETS
+# Every slice port is registered at both ends of the spine, and each side
+# gets half the core period. Ring ports keep the top's ring budget.
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between the ring and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "the held ring packet, read by the core domain only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+reason = "core read data, held until the acknowledge has passed its synchronizer into the ring domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains"
