@@ -240,9 +240,10 @@ that slice delivers one row per cycle, so a whole-block query runs at one
 point per cycle per slice.
 
 Latency: from the cycle that accepts a block's last beat to the cycle that
-shows its first row on ``m_axis_tvalid`` is at most 24 cycles, when the block's
-point 0 passes, its lane was idle (both buffers free and no decode running)
-when the header was accepted, and ``m_axis_tready`` stays high.
+shows its first row on ``m_axis_tvalid`` is at most ``24 + k`` cycles, where
+``k`` is the index of the block's first passing point, when its lane was idle
+(both buffers free and no decode running) when the header was accepted, no
+other block is decoding in the same slice, and ``m_axis_tready`` stays high.
 
 Ring
 ----
@@ -258,7 +259,8 @@ is the five signals ``valid``, ``write``, ``ack``, ``addr[15:0]`` and
   access and passes the packet on with ``ack = 1``; a read returns the register
   in ``data``, a write returns the written data. A packet with ``ack = 1``
   passes unchanged.
-* A packet that returns with ``ack = 0`` named no stop.
+* A packet that returns with ``ack = 0`` named no stop. It returns with its
+  hop count reduced by five, one for each stop that it passed.
 * Only one packet may be in the ring. The sender waits for its packet to
   return on ``ring_out_*`` before it sends the next. A stop that holds a
   packet drops any other packet that reaches it.
@@ -389,7 +391,9 @@ Resets
 ------
 
 Both resets are active low and taken by a two-flop synchronizer at the top.
-Inside, both are synchronous.
+Inside, both are synchronous. The synchronized ring reset is also taken into
+the ``clk`` domain by a second synchronizer, which only holds the slice clock
+gates on.
 
 .. list-table::
    :header-rows: 1
