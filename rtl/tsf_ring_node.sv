@@ -51,6 +51,7 @@ module tsf_ring_node (
   logic        local_done;
   logic        cross_start;
   logic        cross_done;
+  logic        send;
   logic        request;
   logic        acknowledge_ring;
   logic        crossing_next;
@@ -81,6 +82,7 @@ module tsf_ring_node (
   assign local_done = state == DECIDE && at_stop && local_hit;
   assign cross_start = state == DECIDE && at_stop && !local_hit;
   assign cross_done = state == RELEASE && !acknowledge_ring;
+  assign send = forward || local_done || cross_done;
 
   // The held address and data keep no reset, so a ring reset never changes them under a core access.
   always_ff @(posedge ring_clk) begin
@@ -156,9 +158,11 @@ module tsf_ring_node (
       ring_out_write <= 1'b0;
       ring_out_ack <= 1'b0;
     end else begin
-      ring_out_valid <= forward || local_done || cross_done;
-      ring_out_write <= held_write;
-      ring_out_ack <= held_ack || at_stop;
+      ring_out_valid <= send;
+      if (send) begin
+        ring_out_write <= held_write;
+        ring_out_ack <= held_ack || at_stop;
+      end
     end
   end
 

@@ -201,9 +201,13 @@ module tsf_row_fifo
     if (!reset_n) begin
       data_valid <= 1'b0;
       row_valid <= 1'b0;
+      row_end <= 1'b0;
     end else begin
       data_valid <= read_enable;
       row_valid <= data_valid;
+      if (data_valid) begin
+        row_end <= data_end;
+      end
     end
   end
 
@@ -217,7 +221,6 @@ module tsf_row_fifo
   always_ff @(posedge clk) begin
     if (data_valid) begin
       row_lane <= data_lane;
-      row_end <= data_end;
       row_data <= read_data;
     end
   end
