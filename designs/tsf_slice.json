@@ -35,7 +35,20 @@
     "data": ["tests/cases"],
     "instance": "dut.g_slice[0].u_slice",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=codes",
+      "+test=malformed",
+      "+test=pass_all",
+      "+test=backpressure",
+      "+test=query",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=reset_ring",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tsf_model.py",

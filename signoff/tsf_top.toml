@@ -1,0 +1,65 @@
+include = "signoff/tsf_top.limits.toml"
+design = "designs/tsf_top.json"
+
+[files]
+synth = "build/tsf_top/synth/netlist.v"
+def = "build/tsf_top/layout/final.def"
+gds = "build/tsf_top/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/tsf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/tsf_top_shift.sdc"]
+
+# MEMORIES AND THE SLICE
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tsf_slice"
+lef = "build/tsf_slice/abstract/tsf_slice.lef"
+gds = "build/tsf_slice/layout/final.gds"
+lib = { slow = "build/tsf_slice/abstract/tsf_slice_ss.lib", typical = "build/tsf_slice/abstract/tsf_slice_tt.lib", fast = "build/tsf_slice/abstract/tsf_slice_ff.lib" }
+model = ["rtl/tsf_slice.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between the ring and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "the held ring packet, read by the core domain only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+reason = "core read data, held until the acknowledge has passed its synchronizer into the ring domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains"
