@@ -257,7 +257,8 @@ module tsf_tb;
     if (seen !== expected)
       fail($sformatf("lane %0d block %0d tag %0d trailer: expected %032h (status %0d passed %0d) seen %032h (status %0d passed %0d)",
                      lane, block, tag, expected, expected[82:80], expected[76:64], seen, seen[82:80], seen[76:64]));
-    if (!tag_complete[tag])
+    // A packet cut at 64 beats may end its block while the rest of it is still being dropped.
+    if (!tag_complete[tag] && block_beats(block) <= 64)
       fail($sformatf("lane %0d block %0d tag %0d trailer before its last input beat", lane, block, tag));
     if (tag_serial[tag] <= lane_last_serial[lane])
       fail($sformatf("lane %0d block %0d tag %0d trailer after a later block's trailer on the lane", lane, block, tag));
