@@ -1,8 +1,8 @@
 module tsf_tb;
-  import tsf_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import tsf_pkg::*;
 
   // LIMITS
   localparam int MAX_BEATS = 16384;
