@@ -84,7 +84,7 @@ place: tsf_slice-6_detail_place tsf_top-6_detail_place
 
 # CI runs the slice through global placement and stitching, and holds it to
 # the floorplan and scan targets.
-ci-place: tsf_slice-5_scan_stitch check-floorplan
+ci-place: tsf_slice-6_detail_place check-floorplan
 
 pictures: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/pictures/1_floorplan.png $(BUILD_DIR)/$(level)/pictures/6_detail_place.png)
 
@@ -96,24 +96,28 @@ $(block_views_tsf_top) &: $(call sums,$(call stage_def,tsf_slice,6_detail_place)
 
 # FLOORPLAN AND SCAN CHECK
 # It reads the latest placed database of each level that has one.
-CHECK_STAGE ?= 5_scan_stitch
+CHECK_STAGE ?= 6_detail_place
 CHECK_LEVELS ?= tsf_slice
 check_env = env LEVEL=$(1) DEF=$(call stage_def,$(1),$(CHECK_STAGE)) $(block_env_$(1))
 
 check-floorplan: $(foreach level,$(CHECK_LEVELS),$(call stage_def,$(level),$(CHECK_STAGE)))
 	$(foreach level,$(CHECK_LEVELS),$(call check_env,$(level)) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl &&) true
 
-# Each bad case edits the placed slice and must fail the check.
+# Each bad case edits the placed slice and must fail the check that it names.
 FLOORPLAN_BAD := $(wildcard tests/cases/floorplan_bad/*.tcl)
 test-check-floorplan: check-floorplan
+	@test -n "$(FLOORPLAN_BAD)" || (echo "no bad floorplan cases"; exit 1)
 	@for edit in $(FLOORPLAN_BAD); do \
-	  if $(call check_env,tsf_slice) EDIT=$$edit $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD_DIR)/tsf_slice/check_$$(basename $$edit .tcl).log 2>&1; then \
-	    echo "check passed on $$edit, which it must fail"; exit 1; \
+	  check=$$(basename $$edit .tcl); \
+	  log=$(BUILD_DIR)/tsf_slice/check_$$check.log; \
+	  if $(call check_env,tsf_slice) EDIT=$$edit $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "the check passed $$edit"; exit 1; \
+	  elif ! grep -q "^FAIL $$check:" $$log; then \
+	    echo "the check failed $$edit, but not on $$check"; tail -5 $$log; exit 1; \
 	  else \
-	    echo "check failed on $$edit as it must: $$(grep -m1 '^FAIL' $(BUILD_DIR)/tsf_slice/check_$$(basename $$edit .tcl).log)"; \
+	    echo "$$edit: $$(grep "^FAIL $$check:" $$log)"; \
 	  fi; \
 	done
-	@test -n "$(FLOORPLAN_BAD)" || (echo "no bad floorplan cases"; exit 1)
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) abstract pictures,$(BUILD_DIR)/$(level)/$(stage)))

@@ -33,7 +33,7 @@ foreach {name pattern} $named_paths {
     error "no registers match $pattern for $name"
   }
   set path [lindex [find_timing_paths -to $pins -sort_by_slack -group_path_count 1] 0]
-  puts [format "path %s: slack %.3f ns, %d registers" $name [get_property $path slack] [llength $pins]]
+  puts [format "path %s: slack %.1f ps, %d registers" $name [get_property $path slack] [llength $pins]]
   report_checks -to $pins -path_delay max -format full -digits 3 >> $report
 }
 

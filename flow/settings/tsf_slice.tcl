@@ -5,9 +5,11 @@ set block_masters {}
 
 # FLOORPLAN
 # The core is sized from the synthesized cell area. Scan, the clock tree and
-# repair add about a fifth, and the routed design is held to 53%.
+# repair add about a fifth, the last tenth of it after placement, and the
+# routed design is held to 53%.
 set target_utilization 0.53
 set area_growth 1.20
+set route_growth 1.10
 set aspect_ratio 1.3
 set core_margin 2.16
 set min_core_height 112.32
