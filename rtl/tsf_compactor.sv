@@ -4,6 +4,7 @@ module tsf_compactor
 (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            test_mode,
   input  logic [LANES-1:0]                lane_row_valid,
   input  logic [LANES-1:0]                lane_row_end,
   input  logic [LANES-1:0][ROW_BITS-1:0]  lane_row_data,
@@ -45,9 +46,19 @@ module tsf_compactor
     assign pop = grant[lane] && stored;
     assign level_next = level + LEVEL_BITS'(push) - LEVEL_BITS'(pop);
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        entries[write_pointer] <= {lane_row_end[lane], lane_row_data[lane]};
+    // One clock gate per entry replaces a load multiplexer on each of its flops.
+    for (genvar entry = 0; entry < ROW_QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      tsf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_pointer == POINTER_BITS'(entry)),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entries[entry] <= {lane_row_end[lane], lane_row_data[lane]};
       end
     end
 

@@ -165,6 +165,7 @@ module tsf_slice
   tsf_compactor u_compactor (
     .clk            (clk),
     .reset_n        (reset_n),
+    .test_mode      (test_mode),
     .lane_row_valid (lane_row_valid),
     .lane_row_end   (lane_row_end),
     .lane_row_data  (lane_row_data),
