@@ -48,7 +48,8 @@ module tsf_compactor
 
     // One clock gate per entry replaces a load multiplexer on each of its flops.
     for (genvar entry = 0; entry < ROW_QUEUE_DEPTH; entry++) begin : g_entry
-      logic entry_clk;
+      logic              entry_clk;
+      logic [ROW_BITS:0] entry_row;
 
       tsf_clock_gate u_gate (
         .clk         (clk),
@@ -58,8 +59,10 @@ module tsf_compactor
       );
 
       always_ff @(posedge entry_clk) begin
-        entries[entry] <= {lane_row_end[lane], lane_row_data[lane]};
+        entry_row <= {lane_row_end[lane], lane_row_data[lane]};
       end
+
+      assign entries[entry] = entry_row;
     end
 
     always_ff @(posedge clk) begin
