@@ -416,8 +416,10 @@ gates on.
 A core reset alone cuts the packet on ``s_axis`` that is in progress. After
 ``s_axis_tready`` rises again the host must start a new packet. A ring access
 to a core register that is waiting when a core reset starts completes after
-the reset. A commit in flight when a ring reset starts is performed whole or
-not at all. Both resets may be asserted together, in any order and overlap.
+the reset. A core-register write or commit in flight when a ring reset
+starts is performed whole or not at all, and its packet is lost either way.
+The core reset's minimum length also covers the ring-side handshake, so it
+must not be shortened. Both resets may be asserted together, in any order and overlap.
 Every slice clock gate is held on while either reset is asserted and for 32
 ``clk`` cycles after it, so that the slices' halves of every crossing are
 cleared.
