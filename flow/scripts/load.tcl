@@ -207,12 +207,14 @@ proc fix_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Row pieces narrower than 14 um, such as the channel between two slices,
+# cannot hold a tap and are dropped.
 proc lay_tracks_and_taps {} {
   global platform macro_halo
   source $platform/openRoad/make_tracks.tcl
   align_tracks
   tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 }
 
 # Every macro lies in the core, on the 1 nm grid, in an allowed orientation,

@@ -28,10 +28,9 @@ set slice_sites {
 }
 
 # POWER GRID
-set grid_layers {M5 M6 M8 M9}
+set grid_layers {M5 M8 M9}
 set strap_pitch 10.8
 set strap_width_m5 0.216
-set strap_width_m6 0.288
 set mesh_pitch 25.0
 set mesh_width 1.6
 

@@ -1,0 +1,75 @@
+source [file dirname [info script]]/load.tcl
+
+read_kit
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+set_wire_values
+
+# CORE SIZE
+# Two rows of slices with the spine between them set the height; the width
+# follows from the aspect ratio and leaves the rest to the two ends.
+set db [ord::get_db]
+set slice_master [$db findMaster tsf_slice]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set core_height [snap_up [expr {2 * $slice_height + $spine_height}] 4.32]
+set core_width [snap [expr {$core_height * $aspect_ratio}] 0.432]
+set end_width [snap [expr {($core_width - 2 * $slice_width - $slice_channel) / 2.0}] 0.432]
+puts [format "core: %.2f x %.2f um, slices %.2f x %.2f um, ends %.2f um wide" \
+  $core_width $core_height $slice_width $slice_height $end_width]
+if {$end_width < 60.0} {
+  error "the ends leave too little room for the dispatcher and the merger"
+}
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+  -core_area [list $x0 $y0 $x1 $y1]
+
+# SLICES
+# The north row is flush with the north edge and the south row, mirrored so
+# that its ports face the spine, with the south edge.
+foreach {name site} $slice_sites {
+  lassign $site row column orientation
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no slice $name"
+  }
+  set x [expr {$x0 + $end_width + $column * ($slice_width + $slice_channel)}]
+  set y [expr {$row eq "north" ? $y1 - $slice_height : $y0}]
+  fix_macro $inst $x $y $orientation
+}
+
+# MEMORIES
+# The query table sits in the north-west corner by the dispatcher, the
+# descriptor queue in the north-east corner by the merger, pins inward.
+foreach inst [insts_of fakeram7_64x256] {
+  set master [$inst getMaster]
+  fix_macro $inst $x0 [expr {$y1 - [um [$master getHeight]]}] MY
+}
+foreach inst [insts_of fakeram_256x64] {
+  set master [$inst getMaster]
+  fix_macro $inst [expr {$x1 - [um [$master getWidth]]}] [expr {$y1 - [um [$master getHeight]]}] R0
+}
+
+macro_check $macro_orientations
+
+# TRACKS AND TAPS
+lay_tracks_and_taps
+set_routing_layers -signal $routing_layers
+
+# PINS
+# The input stream enters at the west end and the output stream leaves at the
+# east end, both level with the spine. Ring, clocks, resets and scan are on the
+# south edge under the dispatcher.
+set spine [expr {($y0 + $y1) / 2.0}]
+place_pin_row [port_names s_axis_*] $pin_layer_west west $spine $pin_pitch
+place_pin_row [port_names m_axis_*] $pin_layer_east east $spine $pin_pitch
+set south [port_names {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*}]
+place_pin_row $south $pin_layer_south south [expr {$x0 + $end_width / 2.0}] $pin_pitch
+
+save_stage 1_floorplan
