@@ -1,0 +1,129 @@
+// Reset synchronizers, reset holds and the slice clock gates with their enables.
+module tsf_clock_control
+  import tsf_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        ring_clk,
+  input  logic                        ring_rst_n,
+  input  logic                        test_mode,
+  output logic                        core_reset_n,
+  output logic                        ring_reset_n,
+  output logic                        input_enable,
+  input  logic                        block_start,
+  input  logic [$clog2(SLICES)-1:0]   block_slice,
+  input  logic [SLICES-1:0]           marker_seen,
+  input  logic [SLICES-1:0]           credit_owed,
+  input  logic [SLICES-1:0]           slice_clk_req,
+  output logic [SLICES-1:0]           slice_clk
+);
+
+  localparam int HOLD_CYCLES = 32;
+  localparam int DRAIN_CYCLES = 8;
+  localparam int OPEN_BITS = $clog2(LANES * DISP_CREDITS + 1);
+
+  logic                                 ring_reset_clk_n;
+  logic [5:0]                           core_hold;
+  logic [5:0]                           ring_hold;
+  logic                                 reset_hold;
+  logic [SLICES-1:0]                    clk_req;
+  logic [SLICES-1:0][OPEN_BITS-1:0]     open_blocks;
+  logic [SLICES-1:0][3:0]               drain;
+  logic [SLICES-1:0]                    started;
+  logic [SLICES-1:0]                    gate_enable;
+
+  // RESET SYNCHRONIZERS
+  tsf_sync u_core_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (core_reset_n)
+  );
+
+  tsf_sync u_ring_reset_sync (
+    .clk (ring_clk),
+    .d   (ring_rst_n),
+    .q   (ring_reset_n)
+  );
+
+  // The synchronized ring reset only feeds the gate hold in this domain.
+  tsf_sync u_ring_reset_crossing (
+    .clk (clk),
+    .d   (ring_reset_n),
+    .q   (ring_reset_clk_n)
+  );
+
+  // RESET HOLDS
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      core_hold <= 6'(HOLD_CYCLES);
+    end else if (core_hold != 6'd0) begin
+      core_hold <= core_hold - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ring_reset_clk_n) begin
+      ring_hold <= 6'(HOLD_CYCLES);
+    end else if (ring_hold != 6'd0) begin
+      ring_hold <= ring_hold - 6'd1;
+    end
+  end
+
+  assign reset_hold = !core_reset_n || !ring_reset_clk_n || core_hold != 6'd0 || ring_hold != 6'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      input_enable <= 1'b0;
+    end else begin
+      input_enable <= core_hold == 6'd0;
+    end
+  end
+
+  // SLICE ACTIVITY
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    tsf_sync u_clk_req_sync (
+      .clk (clk),
+      .d   (slice_clk_req[slice]),
+      .q   (clk_req[slice])
+    );
+
+    assign started[slice] = block_start && block_slice == $clog2(SLICES)'(slice);
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        open_blocks[slice] <= '0;
+      end else begin
+        open_blocks[slice] <= open_blocks[slice] + OPEN_BITS'(started[slice]) - OPEN_BITS'(marker_seen[slice]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        drain[slice] <= 4'd0;
+      end else if (credit_owed[slice]) begin
+        drain[slice] <= 4'(DRAIN_CYCLES);
+      end else if (drain[slice] != 4'd0) begin
+        drain[slice] <= drain[slice] - 4'd1;
+      end
+    end
+
+    // GATE
+    // The enable has no reset, because the reset hold itself sets it.
+    always_ff @(posedge clk) begin
+      gate_enable[slice] <= reset_hold || started[slice] || open_blocks[slice] != '0 || credit_owed[slice]
+                            || drain[slice] != 4'd0 || clk_req[slice];
+    end
+
+    tsf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable[slice]),
+      .test_enable (test_mode),
+      .gated_clk   (slice_clk[slice])
+    );
+
+    // CHECKS
+    marker_of_open_block: assert property (@(posedge clk) disable iff (!core_reset_n)
+      !marker_seen[slice] || open_blocks[slice] != '0);
+  end
+
+endmodule

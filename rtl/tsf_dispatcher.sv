@@ -1,0 +1,331 @@
+// Input register, header parse, lane choice and block streaming to the slices.
+module tsf_dispatcher
+  import tsf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic                              test_mode,
+  input  logic                              input_enable,
+  input  logic                              s_axis_tvalid,
+  output logic                              s_axis_tready,
+  input  logic [BEAT_BITS-1:0]              s_axis_tdata,
+  input  logic                              s_axis_tlast,
+  output logic                              query_read,
+  output logic [QUERY_BITS-1:0]             query_index,
+  input  logic                              query_valid,
+  input  logic [BEAT_BITS-1:0]              query_entry,
+  input  logic                              commit_hold,
+  input  logic [TAG_BITS-1:0]               tag,
+  input  logic                              tag_free,
+  output logic                              tag_issue,
+  output logic [31:0]                       issue_series,
+  output logic [QUERY_BITS-1:0]             issue_query,
+  output logic [1:0]                        issue_predicate,
+  output logic [COUNT_BITS-1:0]             issue_count,
+  output logic [$clog2(GLOBAL_LANES)-1:0]   issue_lane,
+  input  logic [GLOBAL_LANES-1:0]           lane_credit,
+  output logic                              disp_valid,
+  output logic [$clog2(SLICES)-1:0]         disp_slice,
+  output logic [LANE_BITS-1:0]              disp_lane,
+  output logic                              disp_first,
+  output logic                              disp_last,
+  output logic [HDR_BITS-1:0]               disp_hdr,
+  output logic [BEAT_BITS-1:0]              disp_data
+);
+
+  localparam int NUMBER_BITS = $clog2(GLOBAL_LANES);
+  localparam int SLICE_BITS = $clog2(SLICES);
+  localparam int MAX_BEATS = 64;
+  localparam int HELD = 2;
+
+  logic                               input_valid;
+  logic                               input_load;
+  logic                               input_clk;
+  logic [BEAT_BITS-1:0]               input_data;
+  logic                               input_last;
+  logic [1:0]                         held_count;
+  logic [1:0]                         held_count_next;
+  logic                               held_write;
+  logic                               held_read;
+  logic [HELD-1:0]                    held_load;
+  logic [HELD-1:0]                    held_clk;
+  logic [HELD-1:0][BEAT_BITS-1:0]     held_data;
+  logic [HELD-1:0]                    held_last;
+  logic                               push;
+  logic                               pop;
+  logic                               source_valid;
+  logic [BEAT_BITS-1:0]               source_data;
+  logic                               source_last;
+  logic                               expect_header;
+  logic                               dropping;
+  logic [5:0]                         beat_count;
+  logic [NUMBER_BITS-1:0]             block_lane;
+  logic                               header_go;
+  logic                               take;
+  logic                               dispatch;
+  logic                               cut;
+  logic [HDR_BITS-1:0]                first_hdr;
+  logic [GLOBAL_LANES-1:0][1:0]       credits;
+  logic [GLOBAL_LANES-1:0][1:0]       credits_next;
+  logic [NUMBER_BITS-1:0]             pointer;
+  logic [NUMBER_BITS-1:0]             pointer_next;
+  logic [NUMBER_BITS-1:0]             choice;
+  logic                               choice_valid;
+  logic [NUMBER_BITS-1:0]             choice_next;
+  logic                               choice_valid_next;
+  logic                               stage1_valid;
+  logic                               stage1_clk;
+  logic [NUMBER_BITS-1:0]             stage1_lane;
+  logic                               stage1_first;
+  logic                               stage1_last;
+  logic [HDR_BITS-1:0]                stage1_hdr;
+  logic [BEAT_BITS-1:0]               stage1_data;
+  logic                               stage2_valid;
+  logic                               stage2_clk;
+  logic [NUMBER_BITS-1:0]             stage2_lane;
+  logic                               stage2_first;
+  logic                               stage2_last;
+  logic [HDR_BITS-1:0]                stage2_hdr;
+  logic [BEAT_BITS-1:0]               stage2_data;
+
+  // INPUT REGISTER
+  assign input_load = s_axis_tvalid && s_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= input_load;
+    end
+  end
+
+  tsf_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (test_mode),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= s_axis_tdata;
+    input_last <= s_axis_tlast;
+  end
+
+  // HOLDING QUEUE
+  // The ready port is a register, so two beats can still arrive after it falls;
+  // these two entries take them while a header waits for a lane or a tag.
+  assign source_valid = held_count != 2'd0 || input_valid;
+  assign source_data = held_count != 2'd0 ? held_data[held_read] : input_data;
+  assign source_last = held_count != 2'd0 ? held_last[held_read] : input_last;
+
+  assign push = input_valid && !(held_count == 2'd0 && take);
+  assign pop = held_count != 2'd0 && take;
+  assign held_count_next = held_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_count <= 2'd0;
+      held_write <= 1'b0;
+      held_read <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      held_count <= held_count_next;
+      held_write <= held_write ^ push;
+      held_read <= held_read ^ pop;
+      s_axis_tready <= input_enable && (held_count_next == 2'd0 || (held_count_next == 2'd1 && !s_axis_tready));
+    end
+  end
+
+  for (genvar entry = 0; entry < HELD; entry++) begin : g_held
+    logic [BEAT_BITS-1:0] data;
+    logic last;
+
+    assign held_load[entry] = push && held_write == 1'(entry);
+
+    tsf_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (held_load[entry]),
+      .test_enable (test_mode),
+      .gated_clk   (held_clk[entry])
+    );
+
+    always_ff @(posedge held_clk[entry]) begin
+      data <= input_data;
+      last <= input_last;
+    end
+
+    assign held_data[entry] = data;
+    assign held_last[entry] = last;
+  end
+
+  // BEAT DECISION
+  // Only a header can wait; payload beats always have a stream buffer reserved.
+  assign header_go = choice_valid && tag_free && !commit_hold;
+  assign take = source_valid && (!expect_header || header_go);
+  assign dispatch = take && !dropping;
+  assign cut = beat_count == 6'(MAX_BEATS - 1) && !source_last;
+
+  assign query_read = take && expect_header;
+  assign query_index = source_data[H_QUERY_LSB +: QUERY_BITS];
+
+  assign tag_issue = query_read;
+  assign issue_series = source_data[H_SERIES_LSB +: 32];
+  assign issue_query = source_data[H_QUERY_LSB +: QUERY_BITS];
+  assign issue_predicate = source_data[H_PRED_LSB +: 2];
+  assign issue_count = source_data[H_COUNT_LSB +: COUNT_BITS];
+  assign issue_lane = choice;
+
+  always_comb begin
+    first_hdr = '0;
+    first_hdr[D_TAG_LSB +: TAG_BITS] = tag;
+    first_hdr[D_COUNT_LSB +: COUNT_BITS] = source_data[H_COUNT_LSB +: COUNT_BITS];
+    first_hdr[D_TS_BEATS_LSB +: BEATS_BITS] = source_data[H_TS_BEATS_LSB +: BEATS_BITS];
+    first_hdr[D_VALUE_BEATS_LSB +: BEATS_BITS] = source_data[H_VALUE_BEATS_LSB +: BEATS_BITS];
+    first_hdr[D_PRED_LSB +: 2] = source_data[H_PRED_LSB +: 2];
+    first_hdr[D_QVALID_BIT] = query_valid;
+  end
+
+  // PACKET STATE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expect_header <= 1'b1;
+      dropping <= 1'b0;
+      beat_count <= 6'd0;
+      block_lane <= '0;
+    end else if (take) begin
+      if (expect_header) begin
+        expect_header <= source_last;
+        beat_count <= 6'd1;
+        block_lane <= choice;
+      end else if (dropping) begin
+        expect_header <= source_last;
+        dropping <= !source_last;
+      end else begin
+        expect_header <= source_last;
+        dropping <= cut;
+        beat_count <= beat_count + 6'd1;
+      end
+    end
+  end
+
+  // LANE CHOICE
+  // The choice for the next header is registered, computed from the credits that
+  // this cycle leaves, so a header never waits on the search.
+  always_comb begin
+    for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
+      credits_next[lane] = credits[lane] + 2'(lane_credit[lane]) - 2'(tag_issue && choice == NUMBER_BITS'(lane));
+    end
+  end
+
+  assign pointer_next = tag_issue ? choice + NUMBER_BITS'(1) : pointer;
+
+  always_comb begin
+    logic found_idle;
+    logic found_any;
+    logic [NUMBER_BITS-1:0] idle_lane;
+    logic [NUMBER_BITS-1:0] any_lane;
+    logic [NUMBER_BITS-1:0] lane;
+    found_idle = 1'b0;
+    found_any = 1'b0;
+    idle_lane = '0;
+    any_lane = '0;
+    for (int step = 0; step < GLOBAL_LANES; step++) begin
+      lane = NUMBER_BITS'((int'(pointer_next) + step) % GLOBAL_LANES);
+      if (!found_idle && credits_next[lane] == 2'(DISP_CREDITS)) begin
+        found_idle = 1'b1;
+        idle_lane = lane;
+      end
+      if (!found_any && credits_next[lane] != 2'd0) begin
+        found_any = 1'b1;
+        any_lane = lane;
+      end
+    end
+    choice_next = found_idle ? idle_lane : any_lane;
+    choice_valid_next = found_any;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
+        credits[lane] <= 2'(DISP_CREDITS);
+      end
+      pointer <= '0;
+      choice <= '0;
+      choice_valid <= 1'b1;
+    end else begin
+      credits <= credits_next;
+      pointer <= pointer_next;
+      choice <= choice_next;
+      choice_valid <= choice_valid_next;
+    end
+  end
+
+  // QUERY READ STAGE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= dispatch;
+    end
+  end
+
+  tsf_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (dispatch),
+    .test_enable (test_mode),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_first <= expect_header;
+    if (expect_header) begin
+      stage1_lane <= choice;
+      stage1_last <= source_last;
+      stage1_hdr <= first_hdr;
+    end else begin
+      stage1_lane <= block_lane;
+      stage1_last <= source_last || cut;
+      stage1_hdr <= HDR_BITS'(cut) << D_CUT_BIT;
+    end
+    stage1_data <= source_data;
+  end
+
+  // DISPATCH REGISTER
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  tsf_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (test_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_lane <= stage1_lane;
+    stage2_first <= stage1_first;
+    stage2_last <= stage1_last;
+    stage2_hdr <= stage1_hdr;
+    stage2_data <= stage1_data;
+  end
+
+  // The query entry leaves the SRAM in this cycle and goes straight to the spine bank.
+  assign disp_valid = stage2_valid;
+  assign disp_slice = SLICE_BITS'(stage2_lane / NUMBER_BITS'(LANES));
+  assign disp_lane = LANE_BITS'(stage2_lane % NUMBER_BITS'(LANES));
+  assign disp_first = stage2_first;
+  assign disp_last = stage2_last;
+  assign disp_hdr = stage2_hdr;
+  assign disp_data = stage2_first ? query_entry : stage2_data;
+
+  // CHECKS
+  no_held_overflow: assert property (@(posedge clk) disable iff (!reset_n) held_count_next <= 2'(HELD));
+  credit_taken_only_when_held: assert property (@(posedge clk) disable iff (!reset_n)
+    !tag_issue || credits[choice] != 2'd0);
+
+endmodule
