@@ -7,20 +7,24 @@ read_constraints
 set_wire_values
 
 # CORE SIZE
+# Cell area is counted with every flop already swapped for its scan twin.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin [scan_twin $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {$twin ne ""} {
+    set cell_area [expr {$cell_area + [master_area [lindex $twin 0]]}]
   } else {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
 set core_area [expr {$cell_area * $area_growth / $target_utilization + $macro_area}]
 set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_core_height)}]
-set core_height [snap_up $core_height 4.32]
+set core_height [snap $core_height 2.16]
 set core_width [snap [expr {$core_height * $aspect_ratio}] 0.432]
 puts [format "core: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
   $core_width $core_height $cell_area $macro_area]

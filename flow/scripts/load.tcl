@@ -91,8 +91,17 @@ proc master_area {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-proc is_flop {master} {
-  return [regexp {^(DFF|SDF)} [$master getName]]
+# The scan flop of the same edge, drive and threshold flavour, with whether
+# the plain flop had a true output.
+proc scan_twin {master} {
+  if {![regexp {^DFF(H|L)Q(N?)(x\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge negated drive flavour]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster SDF${edge}${drive}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL"} {
+    error "no scan flop for [$master getName]"
+  }
+  return [list $twin [expr {$negated eq ""}] $flavour]
 }
 
 proc supply_check {} {

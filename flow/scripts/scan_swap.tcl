@@ -14,14 +14,11 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set inverted 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^DFF(H|L)Q(N?)(x\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge negated drive flavour]} {
+  set twin [scan_twin [$inst getMaster]]
+  if {$twin eq ""} {
     continue
   }
-  set scan_master [$db findMaster SDF${edge}${drive}_ASAP7_75t_$flavour]
-  if {$scan_master eq "NULL"} {
-    error "no scan flop for [$master getName]"
-  }
+  lassign $twin scan_master true_output flavour
   set name [$inst getName]
   lassign [$inst getLocation] x y
   set nets [dict create]
@@ -37,7 +34,7 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm $pin] connect [dict get $nets $pin]
   }
   [$scan_flop findITerm SE] connect $scan_enable
-  if {$negated eq "N"} {
+  if {!$true_output} {
     [$scan_flop findITerm QN] connect [dict get $nets QN]
   } else {
     set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_$flavour] ${name}_q]

@@ -4,12 +4,12 @@ set macro_masters {fakeram7_64x256 fakeregfile_128x64}
 set block_masters {}
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area. Scan, the clock tree and
-# repair add about a fifth, the last tenth of it after placement, and the
-# routed design is held to 53%.
+# The core is sized from the synthesized cell area with scan flops. Placement
+# repair, the clock tree and hold buffers add about 21% to it, the last 5%
+# after detailed placement, and the routed design is held to 53%.
 set target_utilization 0.53
-set area_growth 1.20
-set route_growth 1.10
+set area_growth 1.21
+set route_growth 1.05
 set aspect_ratio 1.3
 set core_margin 2.16
 set min_core_height 112.32
