@@ -226,12 +226,13 @@ def make_pass_all():
     run = Run("pass_all", 4)
     bases = workload_queries(run, [0, 1])
     run.set_query(1, (NEG_INF, POS_INF, 0, MASK64))
-    for index in range(32):
+    for index in range(64):
         entry = index % 2
         predicate = m.PRED_ALL if entry == 0 else m.PRED_RANGE
-        packet = workload_packet(run, entry, predicate, bases[0], pass_probability=0.5)
+        packet = workload_packet(run, entry, predicate, bases[0], pass_probability=0.5, points=(250, 350))
         run.add_block(packet, entry)
-    run.params = [8, 28]
+    # the window opens once every stream buffer holds a block
+    run.params = [20, 60]
     return run
 
 
