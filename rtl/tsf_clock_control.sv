@@ -20,7 +20,8 @@ module tsf_clock_control
 
   localparam int HOLD_CYCLES = 32;
   localparam int DRAIN_CYCLES = 8;
-  localparam int OPEN_BITS = $clog2(LANES * DISP_CREDITS + 1);
+  // Finished blocks whose markers still wait in a slice's row FIFO stay open, so the count is as wide as the tags
+  localparam int OPEN_BITS = TAG_BITS + 1;
 
   logic                                 ring_reset_clk_n;
   logic [5:0]                           core_hold;

@@ -190,15 +190,10 @@ module tsf_merger
     end
 
     // CREDITS
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        row_credit[slice] <= 1'b0;
-      end else begin
-        row_credit[slice] <= take[slice];
-      end
-    end
-
-    assign credit_owed[slice] = count[slice] != '0 || row_credit[slice];
+    // The credit leaves with the take and is registered first in the spine bank,
+    // because the slice's row path is one cycle longer than eight credits cover.
+    assign row_credit[slice] = take[slice];
+    assign credit_owed[slice] = count[slice] != '0;
 
     // CHECKS
     no_fifo_overflow: assert property (@(posedge clk) disable iff (!reset_n)

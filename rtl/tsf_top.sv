@@ -52,13 +52,7 @@ module tsf_top
   logic [QUERY_BITS-1:0]                query_index;
   logic                                 query_valid;
   logic [BEAT_BITS-1:0]                 query_entry;
-  logic                                 commit;
-  logic                                 commit_set;
-  logic [QUERY_BITS-1:0]                commit_index;
-  logic                                 commit_done;
   logic                                 commit_hold;
-  logic [QUERIES-1:0]                   query_valid_flags;
-  logic [BEAT_BITS-1:0]                 query_stage;
 
   // Descriptor queue
   logic [TAG_BITS-1:0]                  tag;
@@ -190,23 +184,6 @@ module tsf_top
     .disp_last       (disp_last),
     .disp_hdr        (disp_hdr),
     .disp_data       (disp_data)
-  );
-
-  tsf_query_table u_query_table (
-    .clk          (clk),
-    .reset_n      (core_reset_n),
-    .test_mode    (test_mode),
-    .read         (query_read),
-    .read_index   (query_index),
-    .read_valid   (query_valid),
-    .entry        (query_entry),
-    .commit       (commit),
-    .commit_set   (commit_set),
-    .commit_index (commit_index),
-    .commit_data  (query_stage),
-    .commit_done  (commit_done),
-    .commit_hold  (commit_hold),
-    .valid_flags  (query_valid_flags)
   );
 
   tsf_desc_queue u_desc_queue (
@@ -365,7 +342,7 @@ module tsf_top
     ring_stage_data <= {ring_stage_data[RING_INPUT_STAGES-2:0], ring_in_data};
   end
 
-  // TOP RING STOP
+  // TOP RING STOP AND REGISTERS
   tsf_ring_node u_ring_node (
     .ring_clk         (ring_clk),
     .ring_reset_n     (top_ring_reset_n),
@@ -395,32 +372,32 @@ module tsf_top
     .core_clk_req     (top_clk_req)
   );
 
-  tsf_top_registers u_registers (
-    .ring_clk          (ring_clk),
-    .ring_reset_n      (top_ring_reset_n),
-    .local_addr        (local_addr),
-    .local_hit         (local_hit),
-    .local_read_data   (local_read_data),
-    .local_write       (local_write),
-    .local_write_data  (local_write_data),
-    .query_stage       (query_stage),
-    .clk               (clk),
-    .reset_n           (core_reset_n),
-    .core_valid        (core_valid),
-    .core_write        (core_write),
-    .core_addr         (core_addr),
-    .core_write_data   (core_write_data),
-    .core_done         (core_done),
-    .core_read_data    (core_read_data),
-    .commit            (commit),
-    .commit_set        (commit_set),
-    .commit_index      (commit_index),
-    .commit_done       (commit_done),
-    .query_valid_flags (query_valid_flags),
-    .input_ready       (s_axis_tready),
-    .open_blocks       (open_blocks),
-    .block_in          (tag_issue),
-    .trailer_out       (trailer_left)
+  tsf_query_table u_query_table (
+    .ring_clk         (ring_clk),
+    .ring_reset_n     (top_ring_reset_n),
+    .local_addr       (local_addr),
+    .local_hit        (local_hit),
+    .local_read_data  (local_read_data),
+    .local_write      (local_write),
+    .local_write_data (local_write_data),
+    .clk              (clk),
+    .reset_n          (core_reset_n),
+    .test_mode        (test_mode),
+    .core_valid       (core_valid),
+    .core_write       (core_write),
+    .core_addr        (core_addr),
+    .core_write_data  (core_write_data),
+    .core_done        (core_done),
+    .core_read_data   (core_read_data),
+    .read             (query_read),
+    .read_index       (query_index),
+    .read_valid       (query_valid),
+    .entry            (query_entry),
+    .commit_hold      (commit_hold),
+    .input_ready      (s_axis_tready),
+    .open_blocks      (open_blocks),
+    .block_in         (tag_issue),
+    .trailer_out      (trailer_left)
   );
 
   // RING OUTPUT
