@@ -132,9 +132,6 @@ module tsf_lane
     if (disp_valid && !disp_first && capture_block) begin
       if (write_address == 6'd0) begin
         capture_ts = 1'b1;
-      end else if (write_address == 6'd1 && fill_ts_beats >= 6'd2) begin
-        capture_ts = 1'b1;
-        capture_entry = 1'b1;
       end
       if (write_address == fill_ts_beats) begin
         capture_value = 1'b1;
@@ -257,10 +254,10 @@ module tsf_lane
   // One read a cycle from the decoded buffer, current words first, then the query entry, then the next words.
   logic       ts_fetch_valid;
   logic       ts_fetch_urgent;
-  logic [6:0] ts_fetch_word;
+  logic [7:0] ts_fetch_word;            // half-word number
   logic       value_fetch_valid;
   logic       value_fetch_urgent;
-  logic [6:0] value_fetch_word;
+  logic [7:0] value_fetch_word;
   logic       query_fetch;
   logic       grant_ts;
   logic       grant_value;
@@ -305,13 +302,13 @@ module tsf_lane
     end else if (grant_value) begin
       read_target = TARGET_VALUE;
       read_word = value_fetch_word[1:0];
-      read_zero = value_fetch_word >= 7'(run_value_beats);
+      read_zero = value_fetch_word >= 8'(run_value_beats);
       read_address = run_ts_beats + value_fetch_word[5:0];
     end else begin
       read_target = TARGET_TS;
       read_word = ts_fetch_word[1:0];
-      read_zero = ts_fetch_word >= 7'(run_ts_beats);
-      read_address = ts_fetch_word[5:0];
+      read_zero = ts_fetch_word >= {1'b0, run_ts_beats, 1'b0};
+      read_address = ts_fetch_word[6:1];
     end
   end
 

@@ -14,7 +14,7 @@ module tsf_ts_decoder (
   input  logic         fetch_grant,
   output logic         fetch_valid,
   output logic         fetch_urgent,
-  output logic [6:0]   fetch_word,
+  output logic [7:0]   fetch_word,      // half-word number
   output logic         ready,
   output logic         fail,            // point in stage 2 runs past the stream
   output logic [63:0]  timestamp        // point in stage 4
@@ -27,7 +27,8 @@ module tsf_ts_decoder (
   logic [63:0]      first_bits;
 
   // PREFETCH
-  tsf_prefetch #(.WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
+  // A code takes at most 36 bits, so half-word entries keep up and halve the storage.
+  tsf_prefetch #(.WORD_BITS(128), .WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),

@@ -14,7 +14,7 @@ module tsf_value_decoder (
   input  logic         fetch_grant,
   output logic         fetch_valid,
   output logic         fetch_urgent,
-  output logic [6:0]   fetch_word,
+  output logic [7:0]   fetch_word,
   output logic         ready,
   output logic         fail,            // point in stage 2 fails
   output logic         field,           // the failure is a field error
@@ -29,7 +29,7 @@ module tsf_value_decoder (
   logic [WIDTH-1:0] window;
 
   // PREFETCH
-  tsf_prefetch #(.WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
+  tsf_prefetch #(.WORD_BITS(256), .WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
