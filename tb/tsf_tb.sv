@@ -666,7 +666,10 @@ module tsf_tb;
   endtask
 
   // Both resets from time zero, at their minimum lengths.
+  // Design assertions stay off until the first resets have acted, since the
+  // state before them is random.
   task automatic power_on();
+    $assertoff;
     fork
       begin
         repeat (RESET_CYCLES) @(negedge clk);
@@ -679,6 +682,7 @@ module tsf_tb;
         repeat (2) @(negedge ring_clk);
       end
     join
+    $asserton;
     while (!s_axis_tready && cycle < 200)
       @(negedge clk);
     if (!s_axis_tready)
