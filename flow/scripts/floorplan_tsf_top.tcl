@@ -33,15 +33,19 @@ initialize_floorplan -site asap7sc7p5t \
 # SLICES
 # The north row is flush with the north edge and the south row, mirrored so
 # that its ports face the spine, with the south edge.
-foreach {name site} $slice_sites {
-  lassign $site row column orientation
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no slice $name"
+set placed 0
+foreach inst [insts_of tsf_slice] {
+  if {![regexp $slice_pattern [$inst getName] -> index] || ![dict exists $slice_sites $index]} {
+    error "slice [$inst getName] has no site"
   }
+  lassign [dict get $slice_sites $index] row column orientation
   set x [expr {$x0 + $end_width + $column * ($slice_width + $slice_channel)}]
   set y [expr {$row eq "north" ? $y1 - $slice_height : $y0}]
   fix_macro $inst $x $y $orientation
+  incr placed
+}
+if {$placed != [dict size $slice_sites]} {
+  error "$placed slices found, the floorplan has [dict size $slice_sites] sites"
 }
 
 # MEMORIES

@@ -127,6 +127,20 @@ proc supply_check {} {
   }
 }
 
+# An asynchronous input bounded by set_max_delay alone has no clocked arrival,
+# which check_setup counts as unconstrained although its path is timed.
+proc bounded_endpoint {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $name]
+  }
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  return [expr {[llength $paths] > 0 && abs([get_property [lindex $paths 0] slack]) < 1e9}]
+}
+
 # Scan inputs are left open from the swap until stitching; before that their
 # SI pins are the only endpoints that may go untimed.
 proc timing_check {{open_scan_inputs 0}} {
@@ -135,6 +149,7 @@ proc timing_check {{open_scan_inputs 0}} {
   set text [sta::redirect_string_end]
   set faults {}
   set excused 0
+  set bounded 0
   set header ""
   set items 0
   foreach line [split $text "\n"] {
@@ -148,6 +163,8 @@ proc timing_check {{open_scan_inputs 0}} {
       incr items
       if {$open_scan_inputs && [string match */SI $item]} {
         incr excused
+      } elseif {[string match *unconstrained* $header] && [bounded_endpoint $item]} {
+        incr bounded
       } else {
         lappend faults "$header $item"
       }
@@ -162,7 +179,7 @@ proc timing_check {{open_scan_inputs 0}} {
   if {[llength $faults] > 0} {
     error "[llength $faults] endpoints or clocks are untimed or unresolved"
   }
-  puts "constraints: every endpoint timed ($excused open scan inputs before stitching)"
+  puts "constraints: every endpoint timed ($bounded by a maximum delay alone, $excused open scan inputs before stitching)"
 }
 
 proc snap {value step} {

@@ -45,7 +45,7 @@ proc clock_root {net} {
 # The flop whose D a synchronizer's first stage drives, through inverters and buffers.
 proc second_stage {flop} {
   set nets [list [[$flop findITerm QN] getNet]]
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 24} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -147,7 +147,8 @@ foreach chain $chains {
     set previous_clock [[$flop findITerm CLK] getNet]
   }
 
-  # Through the hardened blocks, with a lockup latch where the clock changes
+  # Through the hardened blocks, with a lockup latch where the clock changes,
+  # placed at the scan input that it feeds
   foreach slice [insts_of $block_masters] {
     set slice_in [$slice findITerm "scan_in\[$chain_index\]"]
     set slice_clock [[$slice findITerm $root] getNet]
@@ -158,6 +159,9 @@ foreach chain $chains {
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm Q] connect $latched
+      set pin_box [$slice_in getBBox]
+      $latch setLocation [$pin_box xMin] [$pin_box yMin]
+      $latch setPlacementStatus PLACED
       set previous $latched
       incr lockups
     }

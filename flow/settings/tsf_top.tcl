@@ -20,11 +20,12 @@ set pin_pitch 0.144
 set macro_halo 1.0
 
 # Slice k goes to its row, column and orientation. The ring runs clockwise.
+set slice_pattern {slice\W*(\d+)}
 set slice_sites {
-  u_slice0 {north 0 R0}
-  u_slice1 {north 1 R0}
-  u_slice2 {south 1 MX}
-  u_slice3 {south 0 MX}
+  0 {north 0 R0}
+  1 {north 1 R0}
+  2 {south 1 MX}
+  3 {south 0 MX}
 }
 
 # POWER GRID
