@@ -1,4 +1,4 @@
-// Decode lane: ping-pong stream buffers, two decoders, filter and block markers.
+// Decode lane with ping-pong stream buffers, two decoders, the filter and block markers.
 module tsf_lane
   import tsf_pkg::*;
 (
@@ -177,6 +177,9 @@ module tsf_lane
   logic        value_field;
   logic        stage2_point;
   logic        stage2_buffer;
+  logic        stage3_point;
+  logic        stage3_buffer;
+  logic        stage3_fail;
   logic        fail_end;
   logic        finish_current;
   logic        finish_idle;
@@ -194,7 +197,8 @@ module tsf_lane
   end
 
   assign advance = running && !marker_pending && !stall && ts_ready && value_ready && query_requested;
-  assign fail_end = stage2_point && (ts_fail || value_fail) && stage2_buffer == decode_buffer;
+  // A failure ends its block from the registered flag, one cycle after the check. Points that advance meanwhile are dropped with the rest of the block.
+  assign fail_end = stage3_point && stage3_fail && stage3_buffer == decode_buffer;
   assign finish_current = running && ((advance && points_left == 13'd1) || fail_end);
 
   assign current_startable = buffer_full[decode_buffer]
@@ -487,9 +491,7 @@ module tsf_lane
   logic       stage2_marker;
   logic [7:0] stage2_tag;
   logic [2:0] stage2_status;
-  logic       stage3_point;
   logic       stage3_marker;
-  logic       stage3_fail;
   logic [2:0] stage3_fail_status;
   logic [7:0] stage3_tag;
   logic [2:0] stage3_status;
@@ -525,6 +527,7 @@ module tsf_lane
     stage2_buffer <= decode_buffer;
     stage2_tag <= marker_tag;
     stage2_status <= marker_status;
+    stage3_buffer <= stage2_buffer;
     stage3_fail <= ts_fail || value_fail;
     stage3_fail_status <= (!ts_fail && value_field) ? ST_FIELD : ST_OVERRUN;
     stage3_tag <= stage2_tag;
