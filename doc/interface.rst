@@ -170,7 +170,9 @@ Statuses
 lengths ends with ``OK`` and no rows. In ``OVERRUN`` and ``FIELD`` the point
 whose code fails and every later point are dropped; the first of the two
 streams to fail, in point order, names the status, and the timestamp stream
-wins a tie on one point.
+wins a tie on one point. A ``11`` value code with ``L + M > 64`` is a field
+error when its prefix and both length fields lie inside the stream, and an
+overrun otherwise.
 
 AXI input
 ---------
@@ -470,7 +472,7 @@ gated clock.
      - out
      - 128
      - row: timestamp 127:64, value 63:0; marker: tag 7:0, passed rows 20:8,
-       status 23:21
+       status 23:21, other bits 0
    * - ``row_lane``
      - out
      - ``LANE_BITS``
