@@ -36,23 +36,19 @@ module tsf_dispatcher
   localparam int NUMBER_BITS = $clog2(GLOBAL_LANES);
   localparam int SLICE_BITS = $clog2(SLICES);
   localparam int MAX_BEATS = 64;
-  localparam int HELD = 2;
 
   logic                               input_valid;
   logic                               input_load;
   logic                               input_clk;
   logic [BEAT_BITS-1:0]               input_data;
   logic                               input_last;
-  logic [1:0]                         held_count;
-  logic [1:0]                         held_count_next;
-  logic                               held_write;
-  logic                               held_read;
-  logic [HELD-1:0]                    held_load;
-  logic [HELD-1:0]                    held_clk;
-  logic [HELD-1:0][BEAT_BITS-1:0]     held_data;
-  logic [HELD-1:0]                    held_last;
-  logic                               push;
-  logic                               pop;
+  logic                               held_valid;
+  logic                               held_load;
+  logic                               held_clk;
+  logic [BEAT_BITS-1:0]               held_data;
+  logic                               held_last;
+  logic                               input_remains;
+  logic [1:0]                         room_estimate;
   logic                               source_valid;
   logic [BEAT_BITS-1:0]               source_data;
   logic                               source_last;
@@ -66,13 +62,15 @@ module tsf_dispatcher
   logic                               cut;
   logic [HDR_BITS-1:0]                first_hdr;
   logic [GLOBAL_LANES-1:0][1:0]       credits;
-  logic [GLOBAL_LANES-1:0][1:0]       credits_next;
   logic [NUMBER_BITS-1:0]             pointer;
-  logic [NUMBER_BITS-1:0]             pointer_next;
   logic [NUMBER_BITS-1:0]             choice;
   logic                               choice_valid;
-  logic [NUMBER_BITS-1:0]             choice_next;
-  logic                               choice_valid_next;
+  logic [GLOBAL_LANES-1:0][1:0]       credits_returned;
+  logic [GLOBAL_LANES-1:0][1:0]       credits_taken;
+  logic [NUMBER_BITS-1:0]             keep_choice;
+  logic                               keep_valid;
+  logic [NUMBER_BITS-1:0]             issue_choice;
+  logic                               issue_valid;
   logic                               stage1_valid;
   logic                               stage1_clk;
   logic [NUMBER_BITS-1:0]             stage1_lane;
@@ -91,14 +89,6 @@ module tsf_dispatcher
   // INPUT REGISTER
   assign input_load = s_axis_tvalid && s_axis_tready;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= input_load;
-    end
-  end
-
   tsf_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (input_load),
@@ -111,51 +101,41 @@ module tsf_dispatcher
     input_last <= s_axis_tlast;
   end
 
-  // HOLDING QUEUE
-  // The ready port is a register, so two beats can still arrive after it falls;
-  // these two entries take them while a header waits for a lane or a tag.
-  assign source_valid = held_count != 2'd0 || input_valid;
-  assign source_data = held_count != 2'd0 ? held_data[held_read] : input_data;
-  assign source_last = held_count != 2'd0 ? held_last[held_read] : input_last;
+  // HELD BEAT
+  // The ready port is a register, so one more beat can arrive after a header
+  // stops; the older beat moves here and the input register keeps the newer.
+  assign source_valid = held_valid || input_valid;
+  assign source_data = held_valid ? held_data : input_data;
+  assign source_last = held_valid ? held_last : input_last;
 
-  assign push = input_valid && !(held_count == 2'd0 && take);
-  assign pop = held_count != 2'd0 && take;
-  assign held_count_next = held_count + 2'(push) - 2'(pop);
+  assign input_remains = input_valid && !(take && !held_valid);
+  assign held_load = input_remains && input_load;
+
+  // Counting the ready as an arrival keeps the port's valid out of this path.
+  assign room_estimate = 2'(held_valid) + 2'(input_valid) - 2'(take) + 2'(s_axis_tready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held_count <= 2'd0;
-      held_write <= 1'b0;
-      held_read <= 1'b0;
+      input_valid <= 1'b0;
+      held_valid <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      held_count <= held_count_next;
-      held_write <= held_write ^ push;
-      held_read <= held_read ^ pop;
-      s_axis_tready <= input_enable && (held_count_next == 2'd0 || (held_count_next == 2'd1 && !s_axis_tready));
+      input_valid <= input_load || (input_remains && !held_load);
+      held_valid <= (held_valid && !take) || held_load;
+      s_axis_tready <= input_enable && room_estimate <= 2'd1;
     end
   end
 
-  for (genvar entry = 0; entry < HELD; entry++) begin : g_held
-    logic [BEAT_BITS-1:0] data;
-    logic last;
+  tsf_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
 
-    assign held_load[entry] = push && held_write == 1'(entry);
-
-    tsf_clock_gate u_held_gate (
-      .clk         (clk),
-      .enable      (held_load[entry]),
-      .test_enable (test_mode),
-      .gated_clk   (held_clk[entry])
-    );
-
-    always_ff @(posedge held_clk[entry]) begin
-      data <= input_data;
-      last <= input_last;
-    end
-
-    assign held_data[entry] = data;
-    assign held_last[entry] = last;
+  always_ff @(posedge held_clk) begin
+    held_data <= input_data;
+    held_last <= input_last;
   end
 
   // BEAT DECISION
@@ -209,17 +189,9 @@ module tsf_dispatcher
   end
 
   // LANE CHOICE
-  // The choice for the next header is registered, computed from the credits that
-  // this cycle leaves, so a header never waits on the search.
-  always_comb begin
-    for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
-      credits_next[lane] = credits[lane] + 2'(lane_credit[lane]) - 2'(tag_issue && choice == NUMBER_BITS'(lane));
-    end
-  end
-
-  assign pointer_next = tag_issue ? choice + NUMBER_BITS'(1) : pointer;
-
-  always_comb begin
+  // The choice for the next header is registered. Both outcomes of this cycle's
+  // header are searched from flops, and the header only selects between them.
+  function automatic logic [NUMBER_BITS:0] pick(logic [GLOBAL_LANES-1:0][1:0] held, logic [NUMBER_BITS-1:0] start);
     logic found_idle;
     logic found_any;
     logic [NUMBER_BITS-1:0] idle_lane;
@@ -230,19 +202,28 @@ module tsf_dispatcher
     idle_lane = '0;
     any_lane = '0;
     for (int step = 0; step < GLOBAL_LANES; step++) begin
-      lane = NUMBER_BITS'((int'(pointer_next) + step) % GLOBAL_LANES);
-      if (!found_idle && credits_next[lane] == 2'(DISP_CREDITS)) begin
+      lane = NUMBER_BITS'((int'(start) + step) % GLOBAL_LANES);
+      if (!found_idle && held[lane] == 2'(DISP_CREDITS)) begin
         found_idle = 1'b1;
         idle_lane = lane;
       end
-      if (!found_any && credits_next[lane] != 2'd0) begin
+      if (!found_any && held[lane] != 2'd0) begin
         found_any = 1'b1;
         any_lane = lane;
       end
     end
-    choice_next = found_idle ? idle_lane : any_lane;
-    choice_valid_next = found_any;
+    return {found_any, found_idle ? idle_lane : any_lane};
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
+      credits_returned[lane] = credits[lane] + 2'(lane_credit[lane]);
+      credits_taken[lane] = credits_returned[lane] - 2'(choice == NUMBER_BITS'(lane));
+    end
   end
+
+  assign {keep_valid, keep_choice} = pick(credits_returned, pointer);
+  assign {issue_valid, issue_choice} = pick(credits_taken, choice + NUMBER_BITS'(1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -252,11 +233,15 @@ module tsf_dispatcher
       pointer <= '0;
       choice <= '0;
       choice_valid <= 1'b1;
+    end else if (tag_issue) begin
+      credits <= credits_taken;
+      pointer <= choice + NUMBER_BITS'(1);
+      choice <= issue_choice;
+      choice_valid <= issue_valid;
     end else begin
-      credits <= credits_next;
-      pointer <= pointer_next;
-      choice <= choice_next;
-      choice_valid <= choice_valid_next;
+      credits <= credits_returned;
+      choice <= keep_choice;
+      choice_valid <= keep_valid;
     end
   end
 
@@ -324,7 +309,7 @@ module tsf_dispatcher
   assign disp_data = stage2_first ? query_entry : stage2_data;
 
   // CHECKS
-  no_held_overflow: assert property (@(posedge clk) disable iff (!reset_n) held_count_next <= 2'(HELD));
+  no_input_overrun: assert property (@(posedge clk) disable iff (!reset_n) !(held_valid && !take && held_load));
   credit_taken_only_when_held: assert property (@(posedge clk) disable iff (!reset_n)
     !tag_issue || credits[choice] != 2'd0);
 

@@ -54,23 +54,17 @@ module tsf_merger
   localparam int SLOT_USER_BITS = 5;
   localparam int BEAT_WIDTH = 1 + TAG_BITS + SLOTS + SLOTS * SLOT_USER_BITS + SLOTS * ROW_BITS;
 
-  logic [SLICES-1:0][DEPTH-1:0][ROW_BITS-1:0]   entry_data;
-  logic [SLICES-1:0][DEPTH-1:0][LANE_BITS-1:0]  entry_lane;
-  logic [SLICES-1:0][DEPTH-1:0]                 entry_marker;
-  logic [SLICES-1:0][DEPTH-1:0]                 entry_filled;
-  logic [SLICES-1:0][DEPTH-1:0]                 entry_requested;
   logic [SLICES-1:0][POINTER_BITS-1:0]          write_pointer;
   logic [SLICES-1:0][POINTER_BITS-1:0]          read_pointer;
   logic [SLICES-1:0][FILL_BITS-1:0]             count;
   logic [SLICES-1:0]                            fill;
-  logic [POINTER_BITS-1:0]                      fill_entry;
-  logic [SLICES-1:0]                            fifo_clk;
   logic [SLICES-1:0][ROW_BITS-1:0]              head_data;
   logic [SLICES-1:0][LANE_BITS-1:0]             head_lane;
   logic [SLICES-1:0]                            head_ready;
   logic [SLICES-1:0]                            head_trailer;
-  logic [SLICES-1:0]                            need_found;
-  logic [SLICES-1:0][POINTER_BITS-1:0]          need_entry;
+  logic [SLICES-1:0]                            request_ready;
+  logic [SLICES-1:0][POINTER_BITS-1:0]          marker_entry;
+  logic [SLICES-1:0][TAG_BITS-1:0]              marker_tag;
   logic [SLICE_BITS-1:0]                        request_pointer;
   logic                                         request_load;
   logic                                         request_found;
@@ -91,20 +85,40 @@ module tsf_merger
   logic [BEAT_WIDTH-1:0]                        skid_beat;
 
   // INPUT FIFOS
-  assign fill_entry = response_context[POINTER_BITS-1:0];
-
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_fifo
-    logic [ROW_BITS-1:0] push_data;
-    logic [DEPTH-1:0][ROW_BITS-1:0] data;
-    logic [DEPTH-1:0][LANE_BITS-1:0] lane;
-    logic [DEPTH-1:0] marker;
-    logic [DEPTH-1:0] filled;
-    logic [DEPTH-1:0] requested;
+    typedef enum logic [1:0] {
+      EMPTY,
+      WAIT,
+      READY
+    } describe_t;
+
+    logic [ROW_BITS-1:0]              push_data;
+    logic [DEPTH-1:0]                 entry_load;
+    logic [DEPTH-1:0]                 entry_clk;
+    logic [DEPTH-1:0][ROW_BITS-1:0]   data;
+    logic [DEPTH-1:0][LANE_BITS-1:0]  lane;
+    logic [DEPTH-1:0]                 marker;
+    logic                             head_marker;
+    logic                             next_marker;
+    logic                             next_filled;
+    logic                             next_ready;
+    logic [ROW_BITS-1:0]              trailer_fields;
+    describe_t                        describe;
+    logic                             was_empty;
+    logic [POINTER_BITS-1:0]          describe_entry;
+    logic                             describe_clk;
+    logic [31:0]                      series;
+    logic [QUERY_BITS-1:0]            query;
+    logic [1:0]                       predicate;
+    logic [COUNT_BITS-1:0]            point_count;
+    logic                             found;
+    logic [POINTER_BITS-1:0]          found_entry;
+    logic                             marker_found;
 
     assign marker_seen[slice] = row_valid[slice] && row_end[slice];
     assign fill[slice] = response_valid && response_context[POINTER_BITS +: SLICE_BITS] == SLICE_BITS'(slice);
 
-    // A marker is stored in the trailer's layout, and its descriptor fields are filled in later.
+    // A marker is stored in the trailer's layout; its descriptor joins it at the head.
     always_comb begin
       if (row_end[slice]) begin
         push_data = '0;
@@ -128,66 +142,135 @@ module tsf_merger
       end
     end
 
-    tsf_clock_gate u_fifo_gate (
-      .clk         (clk),
-      .enable      (row_valid[slice] || fill[slice]),
-      .test_enable (test_mode),
-      .gated_clk   (fifo_clk[slice])
-    );
+    // ENTRIES
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+      logic [ROW_BITS-1:0] entry_data;
+      logic [LANE_BITS-1:0] entry_lane;
+      logic entry_marker;
 
-    always_ff @(posedge fifo_clk[slice]) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (row_valid[slice] && write_pointer[slice] == POINTER_BITS'(index)) begin
-          data[index] <= push_data;
-          lane[index] <= row_lane[slice];
-          marker[index] <= row_end[slice];
-          filled[index] <= 1'b0;
-        end else if (fill[slice] && fill_entry == POINTER_BITS'(index)) begin
-          data[index][T_SERIES_LSB +: 32] <= response_series;
-          data[index][T_QUERY_LSB +: QUERY_BITS] <= response_query;
-          data[index][T_PRED_LSB +: 2] <= response_predicate;
-          data[index][T_COUNT_LSB +: COUNT_BITS] <= response_count;
-          filled[index] <= 1'b1;
+      assign entry_load[index] = row_valid[slice] && write_pointer[slice] == POINTER_BITS'(index);
+
+      tsf_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load[index]),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk[index])
+      );
+
+      always_ff @(posedge entry_clk[index]) begin
+        entry_data <= push_data;
+        entry_lane <= row_lane[slice];
+        entry_marker <= row_end[slice];
+      end
+
+      assign data[index] = entry_data;
+      assign lane[index] = entry_lane;
+      assign marker[index] = entry_marker;
+    end
+
+    // OLDEST MARKER
+    // Registered, so the descriptor request starts from flops; a slice asks only
+    // after a cycle without a described marker, so the search is never stale.
+    always_comb begin
+      logic [POINTER_BITS-1:0] index;
+      found = 1'b0;
+      found_entry = '0;
+      for (int step = 0; step < DEPTH; step++) begin
+        index = read_pointer[slice] + POINTER_BITS'(step);
+        if (!found && FILL_BITS'(step) < count[slice] && marker[index]) begin
+          found = 1'b1;
+          found_entry = index;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (row_valid[slice] && write_pointer[slice] == POINTER_BITS'(index)) begin
-          requested[index] <= 1'b0;
-        end else if (request_load && request_slice == SLICE_BITS'(slice) && need_entry[slice] == POINTER_BITS'(index)) begin
-          requested[index] <= 1'b1;
-        end
+      if (!reset_n) begin
+        marker_found <= 1'b0;
+        was_empty <= 1'b0;
+      end else begin
+        marker_found <= found;
+        was_empty <= describe == EMPTY;
       end
     end
 
-    assign entry_data[slice] = data;
-    assign entry_lane[slice] = lane;
-    assign entry_marker[slice] = marker;
-    assign entry_filled[slice] = filled;
-    assign entry_requested[slice] = requested;
+    always_ff @(posedge clk) begin
+      marker_entry[slice] <= found_entry;
+    end
+
+    assign marker_tag[slice] = data[marker_entry[slice]][T_TAG_LSB +: TAG_BITS];
+
+    assign request_ready[slice] = describe == EMPTY && was_empty && marker_found;
+
+    // DESCRIPTOR OF THE OLDEST MARKER
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        describe <= EMPTY;
+      end else if (request_load && request_slice == SLICE_BITS'(slice)) begin
+        describe <= WAIT;
+      end else if (fill[slice]) begin
+        describe <= READY;
+      end else if (take[slice] && head_marker) begin
+        describe <= EMPTY;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (request_load && request_slice == SLICE_BITS'(slice)) begin
+        describe_entry <= marker_entry[slice];
+      end
+    end
+
+    tsf_clock_gate u_describe_gate (
+      .clk         (clk),
+      .enable      (fill[slice]),
+      .test_enable (test_mode),
+      .gated_clk   (describe_clk)
+    );
+
+    always_ff @(posedge describe_clk) begin
+      series <= response_series;
+      query <= response_query;
+      predicate <= response_predicate;
+      point_count <= response_count;
+    end
 
     // HEAD
-    assign head_data[slice] = entry_data[slice][read_pointer[slice]];
-    assign head_lane[slice] = entry_lane[slice][read_pointer[slice]];
-    assign head_trailer[slice] = entry_marker[slice][read_pointer[slice]];
-    assign head_ready[slice] = count[slice] != '0 && (!head_trailer[slice] || entry_filled[slice][read_pointer[slice]]);
-
-    // OLDEST MARKER WITHOUT DESCRIPTOR
+    // The head's state is registered from both outcomes of this cycle's take,
+    // so the packing starts from flops.
     always_comb begin
-      logic [POINTER_BITS-1:0] index;
-      need_found[slice] = 1'b0;
-      need_entry[slice] = '0;
-      for (int step = 0; step < DEPTH; step++) begin
-        index = read_pointer[slice] + POINTER_BITS'(step);
-        if (!need_found[slice] && FILL_BITS'(step) < count[slice] && entry_marker[slice][index]
-            && !entry_requested[slice][index]) begin
-          need_found[slice] = 1'b1;
-          need_entry[slice] = index;
-        end
+      if (take[slice]) begin
+        next_ready = count[slice] > FILL_BITS'(1) || row_valid[slice];
+        next_marker = count[slice] > FILL_BITS'(1) ? marker[read_pointer[slice] + POINTER_BITS'(1)] : row_end[slice];
+        next_filled = fill[slice] || (describe == READY && !head_marker);
+      end else begin
+        next_ready = count[slice] != '0 || row_valid[slice];
+        next_marker = count[slice] != '0 ? head_marker : row_end[slice];
+        next_filled = fill[slice] || describe == READY;
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_ready[slice] <= 1'b0;
+        head_marker <= 1'b0;
+      end else begin
+        head_ready[slice] <= next_ready && (!next_marker || next_filled);
+        head_marker <= next_marker;
+      end
+    end
+
+    always_comb begin
+      trailer_fields = '0;
+      trailer_fields[T_SERIES_LSB +: 32] = series;
+      trailer_fields[T_QUERY_LSB +: QUERY_BITS] = query;
+      trailer_fields[T_PRED_LSB +: 2] = predicate;
+      trailer_fields[T_COUNT_LSB +: COUNT_BITS] = point_count;
+    end
+
+    assign head_lane[slice] = lane[read_pointer[slice]];
+    assign head_trailer[slice] = head_marker;
+    assign head_data[slice] = head_marker ? data[read_pointer[slice]] | trailer_fields : data[read_pointer[slice]];
 
     // CREDITS
     // The credit leaves with the take and is registered first in the spine bank,
@@ -198,8 +281,14 @@ module tsf_merger
     // CHECKS
     no_fifo_overflow: assert property (@(posedge clk) disable iff (!reset_n)
       !row_valid[slice] || count[slice] < FILL_BITS'(DEPTH));
-    descriptor_of_this_lane: assert property (@(posedge clk) disable iff (!reset_n)
-      !fill[slice] || response_lane == NUMBER_BITS'(slice * LANES) + NUMBER_BITS'(entry_lane[slice][fill_entry]));
+    head_state: assert property (@(posedge clk) disable iff (!reset_n)
+      head_ready[slice] == (count[slice] != '0 && (!marker[read_pointer[slice]] || describe == READY))
+      && (count[slice] == '0 || head_marker == marker[read_pointer[slice]]));
+    described_marker_at_head: assert property (@(posedge clk) disable iff (!reset_n)
+      !(take[slice] && head_marker) || describe_entry == read_pointer[slice]);
+    descriptor_of_this_marker: assert property (@(posedge clk) disable iff (!reset_n)
+      !fill[slice] || (response_context[POINTER_BITS-1:0] == describe_entry
+                       && response_lane == NUMBER_BITS'(slice * LANES) + NUMBER_BITS'(lane[describe_entry])));
   end
 
   // DESCRIPTOR REQUEST
@@ -209,7 +298,7 @@ module tsf_merger
     request_slice = '0;
     for (int step = 0; step < SLICES; step++) begin
       slice = request_pointer + SLICE_BITS'(step);
-      if (!request_found && need_found[slice]) begin
+      if (!request_found && request_ready[slice]) begin
         request_found = 1'b1;
         request_slice = slice;
       end
@@ -234,8 +323,8 @@ module tsf_merger
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      read_tag <= entry_data[request_slice][need_entry[request_slice]][T_TAG_LSB +: TAG_BITS];
-      read_context <= {request_slice, need_entry[request_slice]};
+      read_tag <= marker_tag[request_slice];
+      read_context <= {request_slice, marker_entry[request_slice]};
     end
   end
 

@@ -90,10 +90,22 @@ module tsf_query_table
   end
 
   // The staged entry has no reset, so a ring reset leaves a half-written entry in place.
-  always_ff @(posedge ring_clk) begin
-    if (local_write && stage_hit) begin
-      stage_words[local_addr[2:0]] <= local_write_data;
+  for (genvar word = 0; word < STAGE_WORDS; word++) begin : g_stage
+    logic word_clk;
+    logic [31:0] value;
+
+    tsf_clock_gate u_word_gate (
+      .clk         (ring_clk),
+      .enable      (local_write && stage_hit && local_addr[2:0] == 3'(word)),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= local_write_data;
     end
+
+    assign stage_words[word] = value;
   end
 
   // COMMIT REQUEST
@@ -133,13 +145,31 @@ module tsf_query_table
   end
 
   // COUNTERS
+  // Bytes carry by look-ahead, so a 32-bit count takes no long ripple chain.
+  function automatic logic [31:0] increment(logic [31:0] value);
+    logic [2:0] all_ones;
+    logic [31:0] result;
+    for (int index = 0; index < 3; index++) begin
+      all_ones[index] = value[8 * index +: 8] == 8'hFF;
+    end
+    result[7:0] = value[7:0] + 8'd1;
+    result[15:8] = value[15:8] + 8'(all_ones[0]);
+    result[23:16] = value[23:16] + 8'(&all_ones[1:0]);
+    result[31:24] = value[31:24] + 8'(&all_ones[2:0]);
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       blocks_in <= 32'd0;
       trailers_out <= 32'd0;
     end else begin
-      blocks_in <= blocks_in + 32'(block_in);
-      trailers_out <= trailers_out + 32'(trailer_out);
+      if (block_in) begin
+        blocks_in <= increment(blocks_in);
+      end
+      if (trailer_out) begin
+        trailers_out <= increment(trailers_out);
+      end
     end
   end
 
