@@ -40,7 +40,8 @@ module tsf_desc_queue
   localparam int W_LANE_LSB = 53;
 
   logic [TAGS-1:0]            in_use;
-  logic [TAG_BITS-1:0]        tag_next;
+  logic [TAG_BITS-1:0]        tag_after;
+  logic                       after_free;
   logic                       write_valid;
   logic [TAG_BITS-1:0]        write_tag;
   logic [63:0]                write_word;
@@ -56,7 +57,10 @@ module tsf_desc_queue
   logic [63:0]                response_word;
 
   // TAGS
-  assign tag_next = tag + TAG_BITS'(issue);
+  // Whether the tag after this one is free is looked up from flops, and an issue
+  // only selects it, so the lookup never waits for the header decision.
+  assign tag_after = tag + TAG_BITS'(1);
+  assign after_free = !in_use[tag_after] || (free && free_tag == tag_after);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -65,8 +69,12 @@ module tsf_desc_queue
       in_use <= '0;
       open_blocks <= '0;
     end else begin
-      tag <= tag_next;
-      tag_free <= !in_use[tag_next] || (free && free_tag == tag_next);
+      if (issue) begin
+        tag <= tag_after;
+        tag_free <= after_free;
+      end else begin
+        tag_free <= tag_free || (free && free_tag == tag);
+      end
       for (int index = 0; index < TAGS; index++) begin
         if (issue && tag == TAG_BITS'(index)) begin
           in_use[index] <= 1'b1;
@@ -163,6 +171,7 @@ module tsf_desc_queue
   assign response_lane = response_word[W_LANE_LSB +: NUMBER_BITS];
 
   // CHECKS
+  free_flag_matches: assert property (@(posedge clk) disable iff (!reset_n) tag_free == !in_use[tag]);
   issue_only_free_tag: assert property (@(posedge clk) disable iff (!reset_n) !issue || !in_use[tag]);
   free_only_used_tag: assert property (@(posedge clk) disable iff (!reset_n) !free || in_use[free_tag]);
 

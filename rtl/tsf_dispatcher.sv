@@ -191,28 +191,37 @@ module tsf_dispatcher
   // LANE CHOICE
   // The choice for the next header is registered. Both outcomes of this cycle's
   // header are searched from flops, and the header only selects between them.
-  function automatic logic [NUMBER_BITS:0] pick(logic [GLOBAL_LANES-1:0][1:0] held, logic [NUMBER_BITS-1:0] start);
-    logic found_idle;
-    logic found_any;
-    logic [NUMBER_BITS-1:0] idle_lane;
-    logic [NUMBER_BITS-1:0] any_lane;
+  // Lowest requesting lane at or after start, else the lowest overall
+  function automatic logic [NUMBER_BITS:0] first_from(logic [GLOBAL_LANES-1:0] request, logic [NUMBER_BITS-1:0] start);
+    logic [GLOBAL_LANES-1:0] upper;
     logic [NUMBER_BITS-1:0] lane;
-    found_idle = 1'b0;
-    found_any = 1'b0;
-    idle_lane = '0;
-    any_lane = '0;
-    for (int step = 0; step < GLOBAL_LANES; step++) begin
-      lane = NUMBER_BITS'((int'(start) + step) % GLOBAL_LANES);
-      if (!found_idle && held[lane] == 2'(DISP_CREDITS)) begin
-        found_idle = 1'b1;
-        idle_lane = lane;
-      end
-      if (!found_any && held[lane] != 2'd0) begin
-        found_any = 1'b1;
-        any_lane = lane;
+    upper = request & ~((GLOBAL_LANES'(1) << start) - GLOBAL_LANES'(1));
+    lane = '0;
+    for (int index = GLOBAL_LANES - 1; index >= 0; index--) begin
+      if (request[index]) begin
+        lane = NUMBER_BITS'(index);
       end
     end
-    return {found_any, found_idle ? idle_lane : any_lane};
+    for (int index = GLOBAL_LANES - 1; index >= 0; index--) begin
+      if (upper[index]) begin
+        lane = NUMBER_BITS'(index);
+      end
+    end
+    return {request != '0, lane};
+  endfunction
+
+  function automatic logic [NUMBER_BITS:0] pick(logic [GLOBAL_LANES-1:0][1:0] held, logic [NUMBER_BITS-1:0] start);
+    logic [GLOBAL_LANES-1:0] idle;
+    logic [GLOBAL_LANES-1:0] open;
+    logic [NUMBER_BITS:0] idle_pick;
+    logic [NUMBER_BITS:0] open_pick;
+    for (int lane = 0; lane < GLOBAL_LANES; lane++) begin
+      idle[lane] = held[lane] == 2'(DISP_CREDITS);
+      open[lane] = held[lane] != 2'd0;
+    end
+    idle_pick = first_from(idle, start);
+    open_pick = first_from(open, start);
+    return {open_pick[NUMBER_BITS], idle_pick[NUMBER_BITS] ? idle_pick[NUMBER_BITS-1:0] : open_pick[NUMBER_BITS-1:0]};
   endfunction
 
   always_comb begin

@@ -145,31 +145,50 @@ module tsf_query_table
   end
 
   // COUNTERS
-  // Bytes carry by look-ahead, so a 32-bit count takes no long ripple chain.
-  function automatic logic [31:0] increment(logic [31:0] value);
+  // Each byte keeps a registered all-ones flag, so a byte's carry-in comes from
+  // flops and no carry ripples through the whole count.
+  for (genvar counter = 0; counter < 2; counter++) begin : g_counter
+    logic event_in;
+    logic [3:0][7:0] count;
     logic [2:0] all_ones;
-    logic [31:0] result;
-    for (int index = 0; index < 3; index++) begin
-      all_ones[index] = value[8 * index +: 8] == 8'hFF;
-    end
-    result[7:0] = value[7:0] + 8'd1;
-    result[15:8] = value[15:8] + 8'(all_ones[0]);
-    result[23:16] = value[23:16] + 8'(&all_ones[1:0]);
-    result[31:24] = value[31:24] + 8'(&all_ones[2:0]);
-    return result;
-  endfunction
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      blocks_in <= 32'd0;
-      trailers_out <= 32'd0;
-    end else begin
-      if (block_in) begin
-        blocks_in <= increment(blocks_in);
+    assign event_in = counter == 0 ? block_in : trailer_out;
+
+    for (genvar index = 0; index < 4; index++) begin : g_byte
+      logic carry_in;
+      logic [7:0] count_next;
+
+      if (index == 0) begin : g_lowest
+        assign carry_in = event_in;
+      end else begin : g_upper
+        assign carry_in = event_in && &all_ones[index-1:0];
       end
-      if (trailer_out) begin
-        trailers_out <= increment(trailers_out);
+
+      assign count_next = count[index] + 8'd1;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          count[index] <= 8'd0;
+        end else if (carry_in) begin
+          count[index] <= count_next;
+        end
       end
+
+      if (index < 3) begin : g_flag
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            all_ones[index] <= 1'b0;
+          end else if (carry_in) begin
+            all_ones[index] <= count_next == 8'hFF;
+          end
+        end
+      end
+    end
+
+    if (counter == 0) begin : g_blocks
+      assign blocks_in = count;
+    end else begin : g_trailers
+      assign trailers_out = count;
     end
   end
 
