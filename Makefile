@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 -include tools/tools.mk
--include scripts/checks.mk
+-include $(wildcard scripts/*.mk)
 
 ifndef PNR
 $(error tools/tools.mk must define PNR, the command that runs a layout script)
