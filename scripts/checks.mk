@@ -1,0 +1,76 @@
+# DESIGN REPORT CHECKS
+# Every input is a variable. REPORT_STAGE=placed reads the detailed
+# placement under REPORT_PLACED, with clocks ideal and wires estimated;
+# REPORT_STAGE=routed reads the routed databases and the parasitics that
+# sign-off extracted.
+REPORT_DIR ?= $(BUILD_DIR)/reports
+REPORT_STAGE ?= placed
+REPORT_PLACED ?= $(BUILD_DIR)/layout/real
+REPORT_LEVELS ?= tsf_slice tsf_top
+OPENROAD ?= openroad
+
+ifeq ($(REPORT_STAGE),placed)
+report_def = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.def
+report_netlist = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.v
+REPORT_BLOCK_LEF ?= $(REPORT_PLACED)/tsf_slice/abstract/tsf_slice.lef
+REPORT_CLOCKS ?= ideal
+else
+report_def = $(BUILD_DIR)/$(1)/layout/final.def
+report_netlist = $(BUILD_DIR)/signoff/$(1)/layout/final.v
+REPORT_BLOCK_LEF ?= $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef
+REPORT_CLOCKS ?= propagated
+endif
+
+report_env = env LEVEL=$(1) DEF=$(call report_def,$(1)) BLOCK_LEF=$(REPORT_BLOCK_LEF) CLOCKS=$(REPORT_CLOCKS)
+report_lines = grep -E "^(FIGURE|PASS|FAIL|NOTE|  )" $(1) || true
+
+# run_report SCRIPT, COMMAND PREFIX: each level in turn, every level run
+# even after one fails. A run that stops before its verdict shows its tail.
+define run_report
+@mkdir -p $(REPORT_DIR)
+@failed=0; \
+for level in $(REPORT_LEVELS); do \
+  log=$(REPORT_DIR)/$(1)_$$level.log; \
+  $(2) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $$log 2>&1; status=$$?; \
+  $(call report_lines,$$log); \
+  if [ $$status -ne 0 ]; then \
+    failed=1; \
+    grep -q "^FAIL" $$log || { tail -5 $$log; echo "FAIL $$level $(1): the check did not run to its verdict"; }; \
+  fi; \
+done; \
+exit $$failed
+endef
+
+# expect_failure SCRIPT, COMMAND PREFIX, CASE, PATTERN: the run on a bad
+# input must fail, and on the item that the case is for.
+define expect_failure
+@mkdir -p $(REPORT_DIR)
+@log=$(REPORT_DIR)/bad_$(notdir $(basename $(3))).log; \
+if $(2) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $$log 2>&1; then \
+  echo "the check passed $(3)"; exit 1; \
+elif ! grep -q -E "$(4)" $$log; then \
+  echo "the check failed $(3), but not with $(4)"; tail -5 $$log; exit 1; \
+else \
+  echo "$(3): $$(grep -m 1 -E "$(4)" $$log)"; \
+fi
+endef
+
+.PHONY: check-reports test-reports check-slvt test-slvt check-hold-buffers test-hold-buffers
+check-reports: check-slvt check-hold-buffers
+test-reports: test-slvt test-hold-buffers
+
+# SLVT SHARE
+check-slvt:
+	$(call run_report,slvt_share,$(call report_env,$$level))
+
+test-slvt:
+	$(call expect_failure,slvt_share,$(call report_env,tsf_slice) EDIT=tests/cases/reports_bad/slvt_share.tcl,tests/cases/reports_bad/slvt_share.tcl,^FAIL tsf_slice slvt_share:)
+	$(call expect_failure,slvt_share,env LEVEL=tsf_slice DEF=tests/cases/reports_bad/truncated.def,tests/cases/reports_bad/truncated.def,ODB-0421)
+
+# HOLD BUFFER SHARE
+check-hold-buffers:
+	$(call run_report,hold_buffers,$(call report_env,$$level))
+
+test-hold-buffers:
+	$(call expect_failure,hold_buffers,$(call report_env,tsf_slice) EDIT=tests/cases/reports_bad/hold_buffer_share.tcl,tests/cases/reports_bad/hold_buffer_share.tcl,^FAIL tsf_slice hold_buffer_share:)
+	$(call expect_failure,hold_buffers,env LEVEL=tsf_slice DEF=tests/cases/reports_bad/truncated.def,tests/cases/reports_bad/truncated.def,ODB-0421)
