@@ -40,9 +40,11 @@ done
 if [ "$level" = tsf_top ]; then
   memories="fakeram7_64x256 fakeram_256x64"
   boxes=(--blackbox tsf_slice)
+  reset_cycles=16
 else
   memories="fakeram7_64x256 fakeregfile_128x64"
   boxes=()
+  reset_cycles=4
 fi
 for memory in $memories; do
   cp "$platform/lib/NLDM/$memory.lib" in/lib/
@@ -78,6 +80,8 @@ cp -r "$stages" in/stages
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'ring_clk']"
+  echo "reset: {rst_n: 0, ring_rst_n: 0}"
+  echo "reset_cycles: $reset_cycles"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"

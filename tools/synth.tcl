@@ -46,13 +46,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The decoders stay modules, so their cursor loops are reported by name.
 if {$level eq "tsf_slice"} {
   set_keep_hierarchy tsf_lane tsf_ts_decoder tsf_value_decoder
 }
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff flow/constraints/${level}_func.sdc
+
+# Synthesis takes 5% more late derate than layout, as room for what
+# placement and the clock tree lose.
+set_timing_derate -late 1.10
 
 # BUILD
 synthesize -effort high -stages $out/stages
@@ -63,7 +66,9 @@ report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 if {$level eq "tsf_slice"} {
-  report_checks -through [get_pins -hierarchical *u_ts_decoder*cursor*] > $out/ts_cursor.txt
-  report_checks -through [get_pins -hierarchical *u_value_decoder*cursor*] > $out/value_cursor.txt
+  foreach decoder {u_ts_decoder u_value_decoder} {
+    set cursor [get_cells *$decoder/cursor*]
+    report_checks -from $cursor -to $cursor -group_path_count 2 > $out/${decoder}_cursor.txt
+  }
 }
 write_netlist $out/netlist.v
