@@ -3,9 +3,12 @@
   "files": [
     "rtl/tsf_pkg.sv",
     "rtl/tsf_sync.sv",
+    "rtl/tsf_clock_gate.sv",
     "rtl/tsf_sram_64x256.sv",
     "rtl/tsf_rf_128x64.sv",
     "rtl/tsf_ring_node.sv",
+    "rtl/tsf_bit_window.sv",
+    "rtl/tsf_prefetch.sv",
     "rtl/tsf_ts_decoder.sv",
     "rtl/tsf_value_decoder.sv",
     "rtl/tsf_filter.sv",
@@ -26,8 +29,13 @@
   "bench": {
     "top": "tsf_tb",
     "files": [
-      "rtl/tsf_clock_gate.sv",
       "rtl/tsf_sram_256x64.sv",
+      "rtl/tsf_query_table.sv",
+      "rtl/tsf_desc_queue.sv",
+      "rtl/tsf_dispatcher.sv",
+      "rtl/tsf_merger.sv",
+      "rtl/tsf_spine.sv",
+      "rtl/tsf_clock_control.sv",
       "rtl/tsf_top.sv",
       "tb/tsf_tb.sv"
     ],

@@ -5,9 +5,10 @@
     "rtl/tsf_sync.sv",
     "rtl/tsf_clock_gate.sv",
     "rtl/tsf_sram_64x256.sv",
-    "rtl/tsf_sram_256x64.sv",
     "rtl/tsf_rf_128x64.sv",
     "rtl/tsf_ring_node.sv",
+    "rtl/tsf_bit_window.sv",
+    "rtl/tsf_prefetch.sv",
     "rtl/tsf_ts_decoder.sv",
     "rtl/tsf_value_decoder.sv",
     "rtl/tsf_filter.sv",
@@ -15,6 +16,7 @@
     "rtl/tsf_compactor.sv",
     "rtl/tsf_row_fifo.sv",
     "rtl/tsf_slice.sv",
+    "rtl/tsf_sram_256x64.sv",
     "rtl/tsf_query_table.sv",
     "rtl/tsf_desc_queue.sv",
     "rtl/tsf_dispatcher.sv",
@@ -34,7 +36,9 @@
   ],
   "bench": {
     "top": "tsf_tb",
-    "files": ["tb/tsf_tb.sv"],
+    "files": [
+      "tb/tsf_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
