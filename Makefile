@@ -15,7 +15,8 @@ THREADS ?= 4
 BUILD_DIR ?= build
 OPENROAD ?= openroad
 SUMS := $(BUILD_DIR)/sums
-STAGES := 1_floorplan 2_power_grid 3_scan 4_global_place 5_scan_stitch 6_detail_place
+STAGES := 1_floorplan 2_power_grid 3_scan 4_global_place 5_scan_stitch 6_detail_place \
+  7_cts 8_global_route 9_detail_route 10_finish
 
 .PHONY: all place ci-place abstract pictures check-floorplan test-check-floorplan clean-layout FORCE
 all: place
@@ -44,7 +45,7 @@ env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(4) \
   NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=flow/constraints/$(1).sdc $(block_env_$(1)) \
   $(PNR) $(3) > $(call stage_dir,$(1),$(2))/log.txt 2>&1 \
   || (tail -40 $(call stage_dir,$(1),$(2))/log.txt; exit 1)
-@grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
+@grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path|clock|electrical|overflow|violations)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
 endef
 
 # LAYOUT STAGES
@@ -67,6 +68,9 @@ $(call stage_def,$(1),5_scan_stitch): $(call sums,$(call stage_def,$(1),4_global
 
 $(call stage_def,$(1),6_detail_place): $(call sums,$(call stage_def,$(1),5_scan_stitch) flow/scripts/detail_place.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,$(call stage_dir,$(1),5_scan_stitch)/5_scan_stitch.odb)
+
+$(call stage_def,$(1),7_cts): $(call sums,$(call stage_def,$(1),6_detail_place) flow/scripts/cts.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),7_cts,flow/scripts/cts.tcl,$(call stage_dir,$(1),6_detail_place)/6_detail_place.odb)
 
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(foreach stage,$(STAGES),$(1)-$(stage): $(call stage_def,$(1),$(stage))

@@ -27,15 +27,7 @@ report_worst_slack -max -digits 3 >> $report
 report_tns -digits 3 >> $report
 
 # Cursor loops, each reported by name
-foreach {name pattern} $named_paths {
-  set pins [get_pins -hierarchical $pattern/D]
-  if {[llength $pins] == 0} {
-    error "no registers match $pattern for $name"
-  }
-  set path [lindex [find_timing_paths -to $pins -sort_by_slack -group_path_count 1] 0]
-  puts [format "path %s: slack %.1f ps, %d registers" $name [get_property $path slack] [llength $pins]]
-  report_checks -to $pins -path_delay max -format full -digits 3 >> $report
-}
+report_named_paths $report
 
 report_utilization
 report_design_area

@@ -5,7 +5,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/settings/$level.tcl
 file mkdir $out
 
-proc read_kit {} {
+proc read_kit {{corners SS}} {
   global platform threshold_flavours macro_masters block_masters
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -19,19 +19,28 @@ proc read_kit {} {
     read_lef $::env(BLOCK_LEF)
   }
 
-  # Slow corner only: every stage up to detailed placement is timed at SS
-  foreach flavour $threshold_flavours {
-    set vt [string map {R RVT L LVT SL SLVT} $flavour]
-    foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+  # Up to detailed placement every stage is timed at SS alone. From the clock
+  # tree on, hold is repaired at FF too, each corner with its own libraries.
+  # The memories have a typical view only, which serves every corner.
+  set scoped [expr {[llength $corners] > 1}]
+  if {$scoped} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    set scope [expr {$scoped ? [list -corner [string tolower $corner]] : {}}]
+    foreach flavour $threshold_flavours {
+      set vt [string map {R RVT L LVT SL SLVT} $flavour]
+      foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+      }
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  }
-  foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-  }
-  foreach master $block_masters {
-    read_liberty $::env(BLOCK_LIB)
+    foreach master $macro_masters {
+      read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+    }
+    foreach master $block_masters {
+      read_liberty {*}$scope [string map [list _ss.lib _[string tolower $corner].lib] $::env(BLOCK_LIB)]
+    }
   }
 }
 
@@ -63,8 +72,8 @@ proc set_cell_limits {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQN* DFFLQx4*}
 }
 
-proc load_stage {odb} {
-  read_kit
+proc load_stage {odb {corners SS}} {
+  read_kit $corners
   read_db $odb
   read_constraints
   set_wire_values
@@ -180,6 +189,42 @@ proc timing_check {{open_scan_inputs 0}} {
     error "[llength $faults] endpoints or clocks are untimed or unresolved"
   }
   puts "constraints: every endpoint timed ($bounded by a maximum delay alone, $excused open scan inputs before stitching)"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port behind a clock pin, through clock gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
 }
 
 proc snap {value step} {
@@ -309,4 +354,58 @@ proc report_utilization {} {
   set utilization [expr {100.0 * $cells / $free}]
   puts [format "utilization: %.1f%% (%d cells, %.0f um2 of cells, %.0f um2 free)" $utilization $count $cells $free]
   return $utilization
+}
+
+# Earliest and latest register clock arrival of each clock at each corner
+proc report_clock_insertion {} {
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach clock [all_clocks] {
+      with_output_to_variable text {report_clock_latency -clock $clock -scenes $corner -digits 1}
+      if {[regexp {rise -> rise\s+min\s+max.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {
+        puts [format "clock %s at %s: insertion %.1f to %.1f ps, skew %.1f ps" [get_name $clock] $corner $early $late $skew]
+      } else {
+        error "no clock latency report for [get_name $clock] at $corner"
+      }
+    }
+  }
+}
+
+# Worst slack of the registers behind each named path
+proc report_named_paths {report} {
+  global named_paths
+  foreach {name pattern} $named_paths {
+    set pins [get_pins -hierarchical $pattern/D]
+    if {[llength $pins] == 0} {
+      error "no registers match $pattern for $name"
+    }
+    set path [lindex [find_timing_paths -to $pins -sort_by_slack -group_path_count 1] 0]
+    puts [format "path %s: slack %.1f ps, %d registers" $name [get_property $path slack] [llength $pins]]
+    report_checks -to $pins -path_delay max -format full -digits 3 >> $report
+  }
+}
+
+# Figures of a stage for the run table, and its worst paths in the report
+proc report_stage {} {
+  global out
+  set report $out/timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach check {max min} {
+      set path [lindex [find_timing_paths -path_delay $check -scenes $corner -sort_by_slack -group_path_count 1] 0]
+      puts [format "worst slack %s at %s: %.1f ps" $check $corner [get_property $path slack]]
+    }
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_named_paths $report
+  report_clock_insertion
+
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set file [open $report a]
+  puts $file $limits
+  close $file
+  puts "electrical: [regexp -all {VIOLATED} $limits] slew, load or fanout violations"
+  report_utilization
+  report_design_area
 }

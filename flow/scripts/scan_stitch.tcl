@@ -6,42 +6,6 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The clock port behind a clock pin, through clock gates and buffers.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next ""
-    foreach pin {CLK A} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-        break
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
-
 # The flop whose D a synchronizer's first stage drives, through inverters and buffers.
 proc second_stage {flop} {
   set nets [list [[$flop findITerm QN] getNet]]

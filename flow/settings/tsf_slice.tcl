@@ -43,6 +43,22 @@ set sync_first_stage meta
 set place_density 0.62
 set timing_driven 1
 
+# CLOCK TREE
+# The tree is built to 50 ps of transition, inside the later stepping's 65 ps,
+# from SLVT buffers, which keep insertion well under the 250 ps budget.
+set cts_max_slew 50
+set cts_max_skew 30
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# REPAIR
+# Base margins only: a tenth of the 90 ps limit kept in hand, a few ps of
+# setup and hold slack.
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 10
+
 # CHECKS
 set macro_orientations {fakeram7_64x256 {R0 MY} fakeregfile_128x64 {R0 MY}}
 set pin_edges {* south}

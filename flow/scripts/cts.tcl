@@ -1,0 +1,39 @@
+source [file dirname [info script]]/load.tcl
+
+load_stage $::env(IN) {SS FF}
+timing_check
+
+# TREE
+# Every clock net, those behind the clock gates too, is built well inside the
+# tighter transition limit of the later stepping, because its changes may not
+# touch the tree. The memories stay on the tree: hung on the nearest register
+# leaf after it, they were clocked later and needed twice the hold buffers.
+set_max_transition $cts_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -buf_list $cts_buffers
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again now that it is built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_insertion
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# The base margins: transition to 90 ps with some margin kept, setup at SS
+# and hold at both corners with a few ps in hand. Setup repair changes only
+# the cells of failing paths and moves none, so the tree stays as built.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage
+save_stage 7_cts
