@@ -14,11 +14,15 @@ report_def = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.def
 report_netlist = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.v
 REPORT_BLOCK_LEF ?= $(REPORT_PLACED)/tsf_slice/abstract/tsf_slice.lef
 REPORT_CLOCKS ?= ideal
+REPORT_PARASITICS ?= placement
+report_spef = $(REPORT_DIR)/placed/$(1).spef
 else
 report_def = $(BUILD_DIR)/$(1)/layout/final.def
 report_netlist = $(BUILD_DIR)/signoff/$(1)/layout/final.v
 REPORT_BLOCK_LEF ?= $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef
 REPORT_CLOCKS ?= propagated
+REPORT_PARASITICS ?= extracted
+report_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
 endif
 
 report_env = env LEVEL=$(1) DEF=$(call report_def,$(1)) BLOCK_LEF=$(REPORT_BLOCK_LEF) CLOCKS=$(REPORT_CLOCKS)
@@ -41,12 +45,12 @@ done; \
 exit $$failed
 endef
 
-# expect_failure SCRIPT, COMMAND PREFIX, CASE, PATTERN: the run on a bad
-# input must fail, and on the item that the case is for.
+# expect_failure SCRIPT, COMMAND PREFIX, CASE, PATTERN[, RUNNER]: the run on
+# a bad input must fail, and on the item that the case is for.
 define expect_failure
 @mkdir -p $(REPORT_DIR)
 @log=$(REPORT_DIR)/bad_$(notdir $(basename $(3))).log; \
-if $(2) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $$log 2>&1; then \
+if $(2) $(or $(5),$(OPENROAD) -no_splash -exit) scripts/$(1).tcl > $$log 2>&1; then \
   echo "the check passed $(3)"; exit 1; \
 elif ! grep -q -E "$(4)" $$log; then \
   echo "the check failed $(3), but not with $(4)"; tail -5 $$log; exit 1; \
@@ -56,8 +60,9 @@ fi
 endef
 
 .PHONY: check-reports test-reports check-slvt test-slvt check-hold-buffers test-hold-buffers
-check-reports: check-slvt check-hold-buffers
-test-reports: test-slvt test-hold-buffers
+.PHONY: check-flat-timing test-flat-timing placed-parasitics
+check-reports: check-flat-timing check-slvt check-hold-buffers
+test-reports: test-flat-timing test-slvt test-hold-buffers
 
 # SLVT SHARE
 check-slvt:
@@ -74,3 +79,45 @@ check-hold-buffers:
 test-hold-buffers:
 	$(call expect_failure,hold_buffers,$(call report_env,tsf_slice) EDIT=tests/cases/reports_bad/hold_buffer_share.tcl,tests/cases/reports_bad/hold_buffer_share.tcl,^FAIL tsf_slice hold_buffer_share:)
 	$(call expect_failure,hold_buffers,env LEVEL=tsf_slice DEF=tests/cases/reports_bad/truncated.def,tests/cases/reports_bad/truncated.def,ODB-0421)
+
+# FLAT TIMING
+# The top's netlist with the slice netlist under each of its four instances,
+# one session for each mode and corner. Before routing, each level's wires
+# are estimated from its placement and written as SPEF first.
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+check-flat-timing check-eco-count test-flat-timing test-eco-count: THREADS = 2
+
+flat_env = env LEVEL=tsf_top MODE=$(1) CORNER=$(2) CLOCKS=$(REPORT_CLOCKS) PARASITICS=$(REPORT_PARASITICS) \
+  TOP_NETLIST=$(call report_netlist,tsf_top) SLICE_NETLIST=$(call report_netlist,tsf_slice) \
+  TOP_SPEF=$(call report_spef,tsf_top,$(2)) SLICE_SPEF=$(call report_spef,tsf_slice,$(2))
+
+placed-parasitics:
+ifeq ($(REPORT_STAGE),placed)
+	@mkdir -p $(REPORT_DIR)/placed
+	@for level in $(REPORT_LEVELS); do \
+	  $(call report_env,$$level) SPEF=$(call report_spef,$$level) $(PNR) scripts/placed_parasitics.tcl > $(REPORT_DIR)/placed/$$level.log 2>&1 \
+	    || { tail -5 $(REPORT_DIR)/placed/$$level.log; exit 1; }; \
+	  grep "^NOTE" $(REPORT_DIR)/placed/$$level.log; \
+	done
+endif
+
+check-flat-timing: placed-parasitics
+	@mkdir -p $(REPORT_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(REPORT_DIR)/flat_timing_$${mode}_$$corner.log; \
+	    $(call flat_env,$$mode,$$corner) $(PNR) scripts/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	    grep -E "^(FIGURE|PASS|FAIL|NOTE|crossing|insertion)" $$log || true; \
+	    if [ $$status -ne 0 ]; then \
+	      failed=1; \
+	      grep -q "^FAIL" $$log || { tail -5 $$log; echo "FAIL flat_timing/$$mode/$$corner: the check did not run to its verdict"; }; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+test-flat-timing: placed-parasitics
+	$(call expect_failure,flat_timing,$(call flat_env,func,SS) EDIT=tests/cases/reports_bad/flat_skew.tcl,tests/cases/reports_bad/flat_skew.tcl,^FAIL tsf_top skew/func/SS:,$(PNR))
+	$(call expect_failure,flat_timing,$(call flat_env,func,SS) SLICE_SPEF=tests/cases/reports_bad/truncated.spef,tests/cases/reports_bad/truncated.spef,truncated.spef.*error,$(PNR))
