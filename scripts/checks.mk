@@ -60,9 +60,9 @@ fi
 endef
 
 .PHONY: check-reports test-reports check-slvt test-slvt check-hold-buffers test-hold-buffers
-.PHONY: check-flat-timing test-flat-timing placed-parasitics
-check-reports: check-flat-timing check-slvt check-hold-buffers
-test-reports: test-flat-timing test-slvt test-hold-buffers
+.PHONY: check-flat-timing test-flat-timing placed-parasitics placed-views check-eco-count test-eco-count
+check-reports: check-flat-timing check-slvt check-hold-buffers check-eco-count
+test-reports: test-flat-timing test-slvt test-hold-buffers test-eco-count
 
 # SLVT SHARE
 check-slvt:
@@ -119,5 +119,64 @@ check-flat-timing: placed-parasitics
 	exit $$failed
 
 test-flat-timing: placed-parasitics
-	$(call expect_failure,flat_timing,$(call flat_env,func,SS) EDIT=tests/cases/reports_bad/flat_skew.tcl,tests/cases/reports_bad/flat_skew.tcl,^FAIL tsf_top skew/func/SS:,$(PNR))
+	$(call expect_failure,flat_timing,$(call flat_env,func,SS) EDIT=tests/cases/reports_bad/flat_skew.tcl,tests/cases/reports_bad/flat_skew.tcl,clk setup skew [0-9.]+ ps. above,$(PNR))
 	$(call expect_failure,flat_timing,$(call flat_env,func,SS) SLICE_SPEF=tests/cases/reports_bad/truncated.spef,tests/cases/reports_bad/truncated.spef,truncated.spef.*error,$(PNR))
+
+# B0 ECO COUNT
+# Each level alone, in its own constraints, at SS and FF together; the top
+# reads the slice's timing views. Before routing, the views come from the
+# slice's placement too.
+ECO_MODES ?= func shift
+ECO_DIR ?= $(REPORT_DIR)/eco
+ifeq ($(REPORT_STAGE),placed)
+report_view = $(REPORT_DIR)/placed/tsf_slice_$(1).lib
+else
+report_view = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_$(1).lib
+endif
+
+eco_env = $(call report_env,$(1)) MODE=$(2) PARASITICS=$(REPORT_PARASITICS) ECO_DIR=$(ECO_DIR) \
+  BLOCK_LIB_SS=$(call report_view,ss) BLOCK_LIB_FF=$(call report_view,ff) \
+  SPEF_SS=$(call report_spef,$(1),SS) SPEF_FF=$(call report_spef,$(1),FF)
+
+placed-views:
+ifeq ($(REPORT_STAGE),placed)
+	@mkdir -p $(REPORT_DIR)/placed
+	@for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  log=$(REPORT_DIR)/placed/tsf_slice_$$lower.log; \
+	  $(call report_env,tsf_slice) CORNER=$$corner VIEW=$(REPORT_DIR)/placed/tsf_slice_$$lower.lib $(PNR) scripts/placed_view.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep "^NOTE" $$log; \
+	done
+endif
+
+# eco_run LEVEL, EXTRA: the timing session of each mode, then the count.
+define eco_run
+rm -f $(ECO_DIR)/$(1).*; \
+for mode in $(ECO_MODES); do \
+  log=$(REPORT_DIR)/eco_count_$(1)_$$mode.log; \
+  $(call eco_env,$(1),$$mode) $(2) $(PNR) scripts/eco_count.tcl > $$log 2>&1 || { tail -5 $$log; echo "FAIL $(1) eco_count: the $$mode run did not finish"; exit 1; }; \
+  grep "^NOTE" $$log; \
+done; \
+env LEVEL=$(1) MODES="$(ECO_MODES)" CLOCKS=$(REPORT_CLOCKS) ECO_DIR=$(ECO_DIR) tclsh scripts/eco_merge.tcl
+endef
+
+check-eco-count: placed-views
+	@mkdir -p $(ECO_DIR)
+	@failed=0; \
+	for level in $(REPORT_LEVELS); do \
+	  ( $(call eco_run,$$level,) ) || failed=1; \
+	done; \
+	exit $$failed
+
+test-eco-count: ECO_DIR = $(REPORT_DIR)/eco_bad
+test-eco-count: placed-views
+	@mkdir -p $(ECO_DIR)
+	@log=$(REPORT_DIR)/bad_eco_count.log; \
+	if ( $(call eco_run,tsf_top,EDIT=tests/cases/reports_bad/eco_count.tcl) ) > $$log 2>&1; then \
+	  echo "the check passed tests/cases/reports_bad/eco_count.tcl"; exit 1; \
+	elif ! grep -q "above the cap" $$log; then \
+	  echo "the check failed tests/cases/reports_bad/eco_count.tcl, but not on the cap"; tail -5 $$log; exit 1; \
+	else \
+	  echo "tests/cases/reports_bad/eco_count.tcl: $$(grep -m 1 "above the cap" $$log)"; \
+	fi

@@ -8,9 +8,12 @@ proc input_file {variable} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "input $variable is not set"
   }
-  set path $::env($variable)
+  return [input_file_in $::env($variable)]
+}
+
+proc input_file_in {path} {
   if {![file readable $path] || [file size $path] == 0} {
-    error "input $variable: $path is missing or empty"
+    error "input $path is missing or empty"
   }
   return $path
 }
