@@ -59,7 +59,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/tsf_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "tsf_slice"],
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64", "tsf_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/settings/tsf_top.tcl", "sdc": ["flow/constraints/tsf_top_func.sdc"]},
   "goal": null,

@@ -50,6 +50,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The bench runs the slice inside the top, whose descriptor queue needs its
+# model too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

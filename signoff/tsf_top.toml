@@ -1,5 +1,10 @@
-include = "signoff/tsf_top.limits.toml"
+include = ["signoff/tsf_top.limits.toml", "signoff/tsf_top_$slice_views.toml"]
 design = "designs/tsf_top.json"
+
+# The slice is read by its placed views, or by its RTL alone (slice_views =
+# rtl) for an early run before the slice has views.
+[vars]
+slice_views = "placed"
 
 [files]
 synth = "build/tsf_top/synth/netlist.v"
@@ -28,12 +33,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-[[macro]]
-name = "tsf_slice"
-lef = "build/tsf_slice/abstract/tsf_slice.lef"
-gds = "build/tsf_slice/layout/final.gds"
-lib = { slow = "build/tsf_slice/abstract/tsf_slice_ss.lib", typical = "build/tsf_slice/abstract/tsf_slice_tt.lib", fast = "build/tsf_slice/abstract/tsf_slice_ff.lib" }
-model = ["rtl/tsf_slice.sv"]
+# TEST PORT BUDGETS
+# In function the scan ports carry nothing, and get half the core period on
+# each side like the slice ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 # CROSSINGS
 [[crossing]]

@@ -1,0 +1,3 @@
+[[macro]]
+name = "tsf_slice"
+model = ["rtl/tsf_slice.sv"]
