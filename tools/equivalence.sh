@@ -69,6 +69,9 @@ sed -e '/^\s*output\b.*\bscan_out\b/ s/output/wire/' \
 cp -r "$stages" in/stages
 
 # JOB
+# The RTL reads a few arrays past their end, where it gives x, so an x of
+# the reference may take any value. Registers without a reset may hold any
+# value the reset leaves them.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -77,7 +80,8 @@ cp -r "$stages" in/stages
   echo "verilog_design2_top: '$level'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: dont_care"
+  echo "unset_registers: chosen_after_reset"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'ring_clk']"
   echo "reset: {rst_n: 0, ring_rst_n: 0}"
