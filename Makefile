@@ -72,6 +72,9 @@ $(call stage_def,$(1),6_detail_place): $(call sums,$(call stage_def,$(1),5_scan_
 $(call stage_def,$(1),7_cts): $(call sums,$(call stage_def,$(1),6_detail_place) flow/scripts/cts.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),7_cts,flow/scripts/cts.tcl,$(call stage_dir,$(1),6_detail_place)/6_detail_place.odb)
 
+$(call stage_def,$(1),8_global_route): $(call sums,$(call stage_def,$(1),7_cts) flow/scripts/global_route.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),8_global_route,flow/scripts/global_route.tcl,$(call stage_dir,$(1),7_cts)/7_cts.odb)
+
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(foreach stage,$(STAGES),$(1)-$(stage): $(call stage_def,$(1),$(stage))
 )

@@ -58,6 +58,17 @@ foreach {lane edge} $lane_edges {
       fix_macro $inst [expr {$x1 - $width}] $y R0
     }
   }
+  # The placer packs the strip in front of the pin edge with decode logic,
+  # and then hold buffers, and leaves too few vertical tracks there for the
+  # pin wall. A soft blockage keeps the strip clear in global placement.
+  set top [expr {$y1}]
+  if {$edge eq "west"} {
+    set strip_x [expr {$x0 + [um [[[lindex $buffers($lane) 0] getMaster] getWidth]]}]
+    create_blockage -region [list $strip_x $y [expr {$strip_x + $pin_strip_width}] $top] -soft
+  } else {
+    set strip_x [expr {$x1 - [um [[[lindex $buffers($lane) 0] getMaster] getWidth]]}]
+    create_blockage -region [list [expr {$strip_x - $pin_strip_width}] $y $strip_x $top] -soft
+  }
   if {$y - $y0 < 14.0 + 2 * $macro_halo} {
     error "rows under lane $lane's stream buffers are too short for taps"
   }

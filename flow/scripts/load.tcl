@@ -409,3 +409,18 @@ proc report_stage {} {
   report_utilization
   report_design_area
 }
+
+# Global routing overflow, which stops the flow
+# The router writes its congestion report only where some gcell is congested.
+proc report_overflow {} {
+  set markers 0
+  if {[file exists $::out/congestion.rpt]} {
+    set congestion [open $::out/congestion.rpt]
+    set markers [regexp -all -line {^violation type: \S+ congestion} [read $congestion]]
+    close $congestion
+  }
+  puts "overflow: $markers congested gcells"
+  if {$markers > 0} {
+    error "global routing left $markers congested gcells"
+  }
+}

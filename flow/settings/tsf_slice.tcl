@@ -26,6 +26,7 @@ set lane_pattern {lane\W*(\d+)}
 set lane_edges {0 west 1 east}
 set row_fifo_channel 16.2
 set macro_halo 1.0
+set pin_strip_width 4.0
 
 # POWER GRID
 set grid_layers {M5 M6}
@@ -58,6 +59,14 @@ set repair_cap_margin 10
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
+
+# ROUTING
+# At the stock 0.25 on every layer, global routing was short of horizontal
+# tracks over the east register file and at lane 1's stream buffer pins, where
+# hold buffers crowd the macro inputs, and short of vertical tracks where
+# lane 1's two buffers meet. The upper layers keep more of their tracks, M3 a
+# little more, M2 its cut for pin access.
+set route_adjustments {M2 0.3 M3 0.25 M4-M6 0.1}
 
 # CHECKS
 set macro_orientations {fakeram7_64x256 {R0 MY} fakeregfile_128x64 {R0 MY}}

@@ -1,0 +1,39 @@
+source [file dirname [info script]]/load.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(IN) {SS FF}
+set_propagated_clock [all_clocks]
+
+# LAYERS
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ROUTE
+file delete -force $out/congestion.rpt
+global_route -congestion_report_file $out/congestion.rpt
+report_overflow
+
+# TIMING ON GLOBAL ROUTES
+# Hold is repaired only where it misses the margin: the tree stage already
+# padded the ends that met it narrowly.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+detailed_placement
+check_placement -verbose
+
+# The repairs touched few nets, and a full route of the slice takes seconds,
+# where the incremental one left congestion at the macro pins.
+file delete -force $out/congestion.rpt
+global_route -congestion_report_file $out/congestion.rpt
+report_overflow
+
+estimate_parasitics -global_routing
+report_stage
+save_stage 8_global_route
+write_guides $out/8_global_route.guide
