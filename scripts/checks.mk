@@ -180,3 +180,89 @@ test-eco-count: placed-views
 	else \
 	  echo "tests/cases/reports_bad/eco_count.tcl: $$(grep -m 1 "above the cap" $$log)"; \
 	fi
+
+# IDLE AGAINST FULL-LOAD POWER
+# The bench runs once to print its windows, and again under a wrapper that
+# dumps the design inside the window alone. Registers, clock gates, inputs
+# and the clock ports of each level then take the window's activity, and the
+# level's standard-cell power is compared at TT. The slice is measured as
+# its first instance.
+POWER_DIR ?= $(REPORT_DIR)/power
+POWER_SEED ?= 1
+POWER_BENCH_FILES = $(call design_files,tsf_top) $(sort $(wildcard tb/models/*.sv)) tb/tsf_tb.sv
+power_scope_tsf_top = power_window.bench.dut
+power_scope_tsf_slice = power_window.bench.dut.g_slice[0].u_slice
+power_window_idle = idle_start_ns idle_end_ns
+power_window_load = points_per_kcycle_window_start_ns points_per_kcycle_window_end_ns
+power_test_idle = idle
+power_test_load = workload
+ifeq ($(REPORT_STAGE),placed)
+power_view = $(REPORT_DIR)/placed/tsf_slice_tt.lib
+power_view_rule = placed-views-tt
+else
+power_view = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_tt.lib
+power_view_rule =
+endif
+
+.PHONY: check-idle-power test-idle-power power-dumps placed-views-tt
+check-reports: check-idle-power
+test-reports: test-idle-power
+
+placed-views-tt:
+	@mkdir -p $(REPORT_DIR)/placed
+	@log=$(REPORT_DIR)/placed/tsf_slice_tt.log; \
+	$(call report_env,tsf_slice) CORNER=TT VIEW=$(power_view) $(PNR) scripts/placed_view.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	grep "^NOTE" $$log
+
+# power_dump WINDOW: the plain run, its window, then the dump of that window.
+define power_dump
+@mkdir -p $(POWER_DIR)
+@printf '%s\n' $(POWER_BENCH_FILES) > $(POWER_DIR)/bench.f
+@printf '%s\n' $(POWER_BENCH_FILES) scripts/power_window.sv > $(POWER_DIR)/window.f
+@log=$(POWER_DIR)/$(1)_bench.log; \
+$(SIM) -f $(POWER_DIR)/bench.f --top tsf_tb --seed $(POWER_SEED) +test=$(power_test_$(1)) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+grep -q "^BENCH PASS" $$log || { echo "FAIL power: the $(1) run did not pass"; exit 1; }; \
+start=$$(sed -n 's/^FIGURE $(word 1,$(power_window_$(1))) //p' $$log); \
+end=$$(sed -n 's/^FIGURE $(word 2,$(power_window_$(1))) //p' $$log); \
+test -n "$$start" -a -n "$$end" || { echo "FAIL power: no $(1) window in $$log"; exit 1; }; \
+echo "$$start $$end" > $(POWER_DIR)/$(1).window; \
+echo "NOTE power: $(1) window from $$start to $$end ns"; \
+$(SIM) -f $(POWER_DIR)/window.f --top power_window --seed $(POWER_SEED) +test=$(power_test_$(1)) \
+  +dump_file=$(POWER_DIR)/$(1).vcd +start_ns=$$start +end_ns=$$end > $(POWER_DIR)/$(1)_dump.log 2>&1 \
+  || { tail -5 $(POWER_DIR)/$(1)_dump.log; exit 1; }; \
+grep -q "^BENCH PASS" $(POWER_DIR)/$(1)_dump.log || { echo "FAIL power: the $(1) dump run did not pass"; exit 1; }
+endef
+
+power-dumps:
+	$(call power_dump,idle)
+	$(call power_dump,load)
+
+# power_level LEVEL, EXTRA: activity of both windows, then the comparison.
+define power_level
+for window in load idle; do \
+  read start end < $(POWER_DIR)/$$window.window; \
+  python3 scripts/window_activity.py $(POWER_DIR)/$$window.vcd '$(power_scope_$(1))' $$start $$end 1.111 clk,ring_clk \
+    $(POWER_DIR)/$(1)_$$window.tcl $(call report_netlist,$(1)) || exit 1; \
+done; \
+log=$(REPORT_DIR)/idle_power_$(1).log; \
+$(call report_env,$(1)) PARASITICS=$(REPORT_PARASITICS) SPEF=$(call report_spef,$(1),TT) BLOCK_LIB_TT=$(power_view) \
+  ACTIVITY_LOAD=$(POWER_DIR)/$(1)_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/$(1)_idle.tcl $(2) \
+  $(PNR) scripts/idle_power.tcl > $$log 2>&1; status=$$?; \
+$(call report_lines,$$log); \
+if [ $$status -ne 0 ]; then grep -q "^FAIL" $$log || { tail -5 $$log; echo "FAIL $(1) idle_power: the check did not run to its verdict"; }; fi; \
+exit $$status
+endef
+
+check-idle-power: THREADS = 2
+check-idle-power: power-dumps $(power_view_rule)
+	@failed=0; \
+	for level in $(REPORT_LEVELS); do \
+	  if [ $$level = tsf_top ]; then ( $(call power_level,tsf_top,) ) || failed=1; \
+	  else ( $(call power_level,tsf_slice,) ) || failed=1; fi; \
+	done; \
+	exit $$failed
+
+test-idle-power: THREADS = 2
+test-idle-power:
+	@test -s $(POWER_DIR)/tsf_slice_idle.tcl || { echo "run check-idle-power first"; exit 1; }
+	$(call expect_failure,idle_power,$(call report_env,tsf_slice) PARASITICS=$(REPORT_PARASITICS) ACTIVITY_LOAD=$(POWER_DIR)/tsf_slice_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/tsf_slice_idle.tcl EDIT=tests/cases/reports_bad/idle_power.tcl,tests/cases/reports_bad/idle_power.tcl,idle standard-cell power is [0-9.]+% of full load,$(PNR))
