@@ -1,14 +1,13 @@
 # DESIGN REPORT CHECKS
-# Every input is a variable. REPORT_STAGE=placed reads the detailed
-# placement under REPORT_PLACED, with clocks ideal and wires estimated;
-# REPORT_STAGE=routed reads the routed databases and the parasitics that
-# sign-off extracted.
 REPORT_DIR ?= $(BUILD_DIR)/reports
 REPORT_STAGE ?= placed
 REPORT_PLACED ?= $(BUILD_DIR)/layout/real
 REPORT_LEVELS ?= tsf_slice tsf_top
 OPENROAD ?= openroad
 
+# The placed stage reads the detailed placement with ideal clocks and
+# estimated wires; the routed stage reads the routed databases and the
+# parasitics that sign-off extracted.
 ifeq ($(REPORT_STAGE),placed)
 report_def = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.def
 report_netlist = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.v
