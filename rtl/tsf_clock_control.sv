@@ -1,6 +1,9 @@
 // Reset synchronizers, reset holds and the slice clock gates with their enables.
 module tsf_clock_control
   import tsf_pkg::*;
+#(
+  parameter int UNITS = 5
+)
 (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -8,6 +11,7 @@ module tsf_clock_control
   input  logic                        ring_rst_n,
   input  logic                        test_mode,
   output logic                        core_reset_n,
+  output logic [UNITS-1:0]            unit_reset_n,
   output logic                        ring_reset_n,
   output logic                        input_enable,
   input  logic                        block_start,
@@ -30,6 +34,8 @@ module tsf_clock_control
   logic [SLICES-1:0]                    clk_req;
   logic [SLICES-1:0][OPEN_BITS-1:0]     open_blocks;
   logic [SLICES-1:0][3:0]               drain;
+  logic                                 start_seen;
+  logic [$clog2(SLICES)-1:0]            start_slice;
   logic [SLICES-1:0]                    started;
   logic [SLICES-1:0]                    gate_enable;
 
@@ -52,6 +58,14 @@ module tsf_clock_control
     .d   (ring_reset_n),
     .q   (ring_reset_clk_n)
   );
+
+  // RESET DISTRIBUTION
+  // Each unit takes the core reset from a register of its own, so that the
+  // synchronizer drives a few long wires and each copy drives its unit
+  // locally. Every unit still leaves the reset in the same cycle.
+  always_ff @(posedge clk) begin
+    unit_reset_n <= {UNITS{core_reset_n}};
+  end
 
   // RESET HOLDS
   always_ff @(posedge clk) begin
@@ -81,6 +95,21 @@ module tsf_clock_control
   end
 
   // SLICE ACTIVITY
+  // A block start is registered here first, because the header decision
+  // arrives late in its cycle. The gate still runs a cycle before the
+  // block's first beat reaches the slice.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= block_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_slice <= block_slice;
+  end
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     tsf_sync u_clk_req_sync (
       .clk (clk),
@@ -88,7 +117,7 @@ module tsf_clock_control
       .q   (clk_req[slice])
     );
 
-    assign started[slice] = block_start && block_slice == $clog2(SLICES)'(slice);
+    assign started[slice] = start_seen && start_slice == $clog2(SLICES)'(slice);
 
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin

@@ -18,6 +18,7 @@ module tsf_dispatcher
   input  logic [TAG_BITS-1:0]               tag,
   input  logic                              tag_free,
   output logic                              tag_issue,
+  output logic                              issue_capture,
   output logic [31:0]                       issue_series,
   output logic [QUERY_BITS-1:0]             issue_query,
   output logic [1:0]                        issue_predicate,
@@ -149,6 +150,7 @@ module tsf_dispatcher
   assign query_index = source_data[H_QUERY_LSB +: QUERY_BITS];
 
   assign tag_issue = query_read;
+  assign issue_capture = source_valid && expect_header;
   assign issue_series = source_data[H_SERIES_LSB +: 32];
   assign issue_query = source_data[H_QUERY_LSB +: QUERY_BITS];
   assign issue_predicate = source_data[H_PRED_LSB +: 2];
@@ -162,7 +164,6 @@ module tsf_dispatcher
     first_hdr[D_TS_BEATS_LSB +: BEATS_BITS] = source_data[H_TS_BEATS_LSB +: BEATS_BITS];
     first_hdr[D_VALUE_BEATS_LSB +: BEATS_BITS] = source_data[H_VALUE_BEATS_LSB +: BEATS_BITS];
     first_hdr[D_PRED_LSB +: 2] = source_data[H_PRED_LSB +: 2];
-    first_hdr[D_QVALID_BIT] = query_valid;
   end
 
   // PACKET STATE
@@ -300,12 +301,16 @@ module tsf_dispatcher
     .gated_clk   (stage2_clk)
   );
 
+  // The query's valid flag is looked up while the header is in the first stage.
   always_ff @(posedge stage2_clk) begin
     stage2_lane <= stage1_lane;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
     stage2_hdr <= stage1_hdr;
     stage2_data <= stage1_data;
+    if (stage1_first) begin
+      stage2_hdr[D_QVALID_BIT] <= query_valid;
+    end
   end
 
   // The query entry leaves the SRAM in this cycle and goes straight to the spine bank.

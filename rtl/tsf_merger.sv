@@ -57,11 +57,16 @@ module tsf_merger
   logic [SLICES-1:0][POINTER_BITS-1:0]          write_pointer;
   logic [SLICES-1:0][POINTER_BITS-1:0]          read_pointer;
   logic [SLICES-1:0][FILL_BITS-1:0]             count;
+  logic [SLICES-1:0][FILL_BITS-1:0]             count_next;
+  logic [SLICES-1:0]                            occupied;
+  logic [SLICES-1:0]                            several;
   logic [SLICES-1:0]                            fill;
   logic [SLICES-1:0][ROW_BITS-1:0]              head_data;
   logic [SLICES-1:0][LANE_BITS-1:0]             head_lane;
   logic [SLICES-1:0]                            head_ready;
   logic [SLICES-1:0]                            head_trailer;
+  logic [SLICES-1:0]                            ready_next;
+  logic [SLICES-1:0]                            trailer_next;
   logic [SLICES-1:0]                            request_ready;
   logic [SLICES-1:0][POINTER_BITS-1:0]          marker_entry;
   logic [SLICES-1:0][TAG_BITS-1:0]              marker_tag;
@@ -70,9 +75,13 @@ module tsf_merger
   logic                                         request_found;
   logic [SLICE_BITS-1:0]                        request_slice;
   logic [SLICE_BITS-1:0]                        trailer_pointer;
+  logic [SLICE_BITS-1:0]                        pointer_next;
   logic                                         trailer_found;
   logic [SLICE_BITS-1:0]                        trailer_slice;
   logic [SLICES-1:0]                            eligible;
+  logic                                         found_next;
+  logic [SLICE_BITS-1:0]                        slice_next;
+  logic [SLICES-1:0]                            eligible_next;
   logic                                         fire;
   logic [SLICES-1:0]                            take;
   logic [BEAT_WIDTH-1:0]                        pack_beat;
@@ -130,15 +139,22 @@ module tsf_merger
       end
     end
 
+    // The fill level is also kept as two flags, so the head state reads flops.
+    assign count_next[slice] = count[slice] + FILL_BITS'(row_valid[slice]) - FILL_BITS'(take[slice]);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         write_pointer[slice] <= '0;
         read_pointer[slice] <= '0;
         count[slice] <= '0;
+        occupied[slice] <= 1'b0;
+        several[slice] <= 1'b0;
       end else begin
         write_pointer[slice] <= write_pointer[slice] + POINTER_BITS'(row_valid[slice]);
         read_pointer[slice] <= read_pointer[slice] + POINTER_BITS'(take[slice]);
-        count[slice] <= count[slice] + FILL_BITS'(row_valid[slice]) - FILL_BITS'(take[slice]);
+        count[slice] <= count_next[slice];
+        occupied[slice] <= count_next[slice] != '0;
+        several[slice] <= count_next[slice] > FILL_BITS'(1);
       end
     end
 
@@ -240,22 +256,25 @@ module tsf_merger
     // so the packing starts from flops.
     always_comb begin
       if (take[slice]) begin
-        next_ready = count[slice] > FILL_BITS'(1) || row_valid[slice];
-        next_marker = count[slice] > FILL_BITS'(1) ? marker[read_pointer[slice] + POINTER_BITS'(1)] : row_end[slice];
+        next_ready = several[slice] || row_valid[slice];
+        next_marker = several[slice] ? marker[read_pointer[slice] + POINTER_BITS'(1)] : row_end[slice];
         next_filled = fill[slice] || (describe == READY && !head_marker);
       end else begin
-        next_ready = count[slice] != '0 || row_valid[slice];
-        next_marker = count[slice] != '0 ? head_marker : row_end[slice];
+        next_ready = occupied[slice] || row_valid[slice];
+        next_marker = occupied[slice] ? head_marker : row_end[slice];
         next_filled = fill[slice] || describe == READY;
       end
     end
+
+    assign ready_next[slice] = next_ready && (!next_marker || next_filled);
+    assign trailer_next[slice] = next_marker;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         head_ready[slice] <= 1'b0;
         head_marker <= 1'b0;
       end else begin
-        head_ready[slice] <= next_ready && (!next_marker || next_filled);
+        head_ready[slice] <= ready_next[slice];
         head_marker <= next_marker;
       end
     end
@@ -276,11 +295,13 @@ module tsf_merger
     // The credit leaves with the take and is registered first in the spine bank,
     // because the slice's row path is one cycle longer than eight credits cover.
     assign row_credit[slice] = take[slice];
-    assign credit_owed[slice] = count[slice] != '0;
+    assign credit_owed[slice] = occupied[slice];
 
     // CHECKS
     no_fifo_overflow: assert property (@(posedge clk) disable iff (!reset_n)
       !row_valid[slice] || count[slice] < FILL_BITS'(DEPTH));
+    fill_flags: assert property (@(posedge clk) disable iff (!reset_n)
+      occupied[slice] == (count[slice] != '0) && several[slice] == (count[slice] > FILL_BITS'(1)));
     head_state: assert property (@(posedge clk) disable iff (!reset_n)
       head_ready[slice] == (count[slice] != '0 && (!marker[read_pointer[slice]] || describe == READY))
       && (count[slice] == '0 || head_marker == marker[read_pointer[slice]]));
@@ -329,23 +350,44 @@ module tsf_merger
   end
 
   // SLOT PACKING
-  // Every ready head leaves in one beat, rows in slice order, with one trailer at most.
-  always_comb begin
+  // Every ready head leaves in one beat, rows in slice order, with one trailer
+  // at most. The choice of heads is registered from the next head state, so
+  // the takes and their credits start from flops.
+  function automatic logic [SLICE_BITS:0] first_trailer(logic [SLICES-1:0] ready, logic [SLICES-1:0] trailer,
+                                                        logic [SLICE_BITS-1:0] start);
     logic [SLICE_BITS-1:0] slice;
-    trailer_found = 1'b0;
-    trailer_slice = '0;
+    logic found;
+    logic [SLICE_BITS-1:0] chosen;
+    found = 1'b0;
+    chosen = '0;
     for (int step = 0; step < SLICES; step++) begin
-      slice = trailer_pointer + SLICE_BITS'(step);
-      if (!trailer_found && head_ready[slice] && head_trailer[slice]) begin
-        trailer_found = 1'b1;
-        trailer_slice = slice;
+      slice = start + SLICE_BITS'(step);
+      if (!found && ready[slice] && trailer[slice]) begin
+        found = 1'b1;
+        chosen = slice;
       end
     end
-  end
+    return {found, chosen};
+  endfunction
+
+  assign pointer_next = fire && trailer_found ? trailer_slice + SLICE_BITS'(1) : trailer_pointer;
+  assign {found_next, slice_next} = first_trailer(ready_next, trailer_next, pointer_next);
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      eligible[slice] = head_ready[slice] && (!head_trailer[slice] || (trailer_found && trailer_slice == SLICE_BITS'(slice)));
+      eligible_next[slice] = ready_next[slice] && (!trailer_next[slice] || (found_next && slice_next == SLICE_BITS'(slice)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      eligible <= '0;
+      trailer_found <= 1'b0;
+      trailer_slice <= '0;
+    end else begin
+      eligible <= eligible_next;
+      trailer_found <= found_next;
+      trailer_slice <= slice_next;
     end
   end
 
@@ -372,8 +414,8 @@ module tsf_merger
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       trailer_pointer <= '0;
-    end else if (fire && trailer_found) begin
-      trailer_pointer <= trailer_slice + SLICE_BITS'(1);
+    end else begin
+      trailer_pointer <= pointer_next;
     end
   end
 
@@ -435,5 +477,10 @@ module tsf_merger
     assign m_axis_tkeep[slot * ROW_BITS / 8 +: ROW_BITS / 8] = {(ROW_BITS / 8){out_beat[SLOTS * (ROW_BITS + SLOT_USER_BITS) + slot]}};
     assign m_axis_tuser[slot * 8 +: 8] = {3'd0, user};
   end
+
+  // CHECKS
+  registered_choice: assert property (@(posedge clk) disable iff (!reset_n)
+    {trailer_found, trailer_slice} == first_trailer(head_ready, head_trailer, trailer_pointer)
+    && eligible == (head_ready & ~(head_trailer & ~(SLICES'(trailer_found) << trailer_slice))));
 
 endmodule

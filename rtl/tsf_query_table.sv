@@ -19,12 +19,12 @@ module tsf_query_table
   output logic                      core_done,
   output logic [31:0]               core_read_data,
   input  logic                      read,
+  input  logic                      read_wait,
   input  logic [QUERY_BITS-1:0]     read_index,
   output logic                      read_valid,
   output logic [BEAT_BITS-1:0]      entry,
   output logic                      commit_hold,
   input  logic                      input_ready,
-  input  logic [TAG_BITS:0]         open_blocks,
   input  logic                      block_in,
   input  logic                      trailer_out
 );
@@ -52,6 +52,8 @@ module tsf_query_table
   logic [QUERIES-1:0]             valid_flags;
   logic [31:0]                    blocks_in;
   logic [31:0]                    trailers_out;
+  logic                           block_event;
+  logic [1:0]                     trailer_event;
   logic                           capture;
   logic                           capture_clk;
   logic [BEAT_BITS-1:0]           staged;
@@ -59,6 +61,9 @@ module tsf_query_table
   logic                           waited;
   logic [QUERY_BITS-1:0]          pending_index;
   logic                           perform;
+  logic                           flag_set;
+  logic                           flag_clear;
+  logic [QUERY_BITS-1:0]          valid_index;
   logic                           sram_enable;
   logic                           sram_write;
   logic [QUERY_BITS-1:0]          sram_address;
@@ -127,7 +132,7 @@ module tsf_query_table
       core_read_data <= 32'd0;
       if (core_addr == REG_STATUS) begin
         core_read_data[0] <= input_ready;
-        core_read_data[8 +: TAG_BITS + 1] <= open_blocks;
+        core_read_data[8 +: TAG_BITS + 1] <= (TAG_BITS + 1)'(blocks_in - trailers_out);
       end
       if (core_addr == REG_BLOCKS_IN) begin
         core_read_data <= blocks_in;
@@ -145,14 +150,26 @@ module tsf_query_table
   end
 
   // COUNTERS
-  // Each byte keeps a registered all-ones flag, so a byte's carry-in comes from
-  // flops and no carry ripples through the whole count.
+  // Both events are registered first, the trailer twice since it comes from
+  // the far end of the die. The open blocks are the difference of the two
+  // counts. Each byte keeps a registered all-ones flag, so a byte's carry-in
+  // comes from flops and no carry ripples through the whole count.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_event <= 1'b0;
+      trailer_event <= '0;
+    end else begin
+      block_event <= block_in;
+      trailer_event <= {trailer_event[0], trailer_out};
+    end
+  end
+
   for (genvar counter = 0; counter < 2; counter++) begin : g_counter
     logic event_in;
     logic [3:0][7:0] count;
     logic [2:0] all_ones;
 
-    assign event_in = counter == 0 ? block_in : trailer_out;
+    assign event_in = counter == 0 ? block_event : trailer_event[1];
 
     for (genvar index = 0; index < 4; index++) begin : g_byte
       logic carry_in;
@@ -209,9 +226,11 @@ module tsf_query_table
   end
 
   // ARBITRATION
-  // A header read wins the port; a commit that has lost once holds the next header back.
-  assign perform = pending && !read;
+  // A commit waits one cycle and then holds the next header back, so that its
+  // SRAM write never waits for this cycle's header decision. A header read in
+  // the commit's first cycle is served first.
   assign commit_hold = pending && waited;
+  assign perform = commit_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -224,7 +243,7 @@ module tsf_query_table
       end else if (perform) begin
         pending <= 1'b0;
       end
-      waited <= pending && read;
+      waited <= pending && !perform;
       commit_done <= perform || (commit && !commit_set);
     end
   end
@@ -236,35 +255,53 @@ module tsf_query_table
   end
 
   // VALID FLAGS
-  assign read_valid = valid_flags[read_index];
+  // A flag changes one cycle after its commit is performed, in the cycle the
+  // SRAM takes the write, and a header's flag is looked up one cycle after
+  // its SRAM read is requested. A header then sees flag and entry from the
+  // same side of every commit, and the header decision stays out of the
+  // flag update.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flag_set <= 1'b0;
+      flag_clear <= 1'b0;
+    end else begin
+      flag_set <= perform;
+      flag_clear <= commit && !commit_set;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_flags <= '0;
-    end else if (perform) begin
+    end else if (flag_set) begin
       valid_flags[pending_index] <= 1'b1;
-    end else if (commit && !commit_set) begin
-      valid_flags[commit_index] <= 1'b0;
+    end else if (flag_clear) begin
+      valid_flags[pending_index] <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    valid_index <= read_index;
+  end
+
+  assign read_valid = valid_flags[valid_index];
+
   // SRAM PORT
+  // The entry is read in every cycle that a header waits, so the header
+  // decision stays out of the SRAM inputs. The read of the cycle that takes
+  // the header is the one the dispatcher uses.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
-      sram_enable <= read || pending;
+      sram_enable <= read_wait || perform;
       sram_write <= perform;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read) begin
-      sram_address <= read_index;
-    end else if (pending) begin
-      sram_address <= pending_index;
-    end
+    sram_address <= perform ? pending_index : read_index;
   end
 
   tsf_sram_64x256 u_sram (
@@ -278,5 +315,6 @@ module tsf_query_table
 
   // CHECKS
   one_commit_at_a_time: assert property (@(posedge clk) disable iff (!reset_n) !commit || !pending);
+  header_held_for_commit: assert property (@(posedge clk) disable iff (!reset_n) !(read && perform));
 
 endmodule

@@ -40,6 +40,12 @@ module tsf_top
 
   // Clocks and resets
   logic                                 core_reset_n;
+  logic [4:0]                           unit_reset_n;
+  logic                                 dispatch_reset_n;
+  logic                                 queue_reset_n;
+  logic                                 merge_reset_n;
+  logic                                 register_reset_n;
+  logic                                 spine_reset_n;
   logic                                 ring_reset_n;
   logic                                 top_ring_reset_n;
   logic                                 input_enable;
@@ -58,6 +64,7 @@ module tsf_top
   logic [TAG_BITS-1:0]                  tag;
   logic                                 tag_free;
   logic                                 tag_issue;
+  logic                                 issue_capture;
   logic [31:0]                          issue_series;
   logic [QUERY_BITS-1:0]                issue_query;
   logic [1:0]                           issue_predicate;
@@ -76,7 +83,6 @@ module tsf_top
   logic [NUMBER_BITS-1:0]               response_lane;
   logic                                 trailer_left;
   logic [TAG_BITS-1:0]                  trailer_tag;
-  logic [TAG_BITS:0]                    open_blocks;
 
   // Dispatch bus
   logic                                 disp_valid;
@@ -143,6 +149,7 @@ module tsf_top
     .ring_rst_n    (ring_rst_n),
     .test_mode     (test_mode),
     .core_reset_n  (core_reset_n),
+    .unit_reset_n  (unit_reset_n),
     .ring_reset_n  (ring_reset_n),
     .input_enable  (input_enable),
     .block_start   (tag_issue),
@@ -153,10 +160,17 @@ module tsf_top
     .slice_clk     (slice_clk)
   );
 
+  // Core reset of each unit
+  assign dispatch_reset_n = unit_reset_n[0];
+  assign queue_reset_n = unit_reset_n[1];
+  assign merge_reset_n = unit_reset_n[2];
+  assign register_reset_n = unit_reset_n[3];
+  assign spine_reset_n = unit_reset_n[4];
+
   // DISPATCH
   tsf_dispatcher u_dispatcher (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (dispatch_reset_n),
     .test_mode       (test_mode),
     .input_enable    (input_enable),
     .s_axis_tvalid   (s_axis_tvalid),
@@ -171,6 +185,7 @@ module tsf_top
     .tag             (tag),
     .tag_free        (tag_free),
     .tag_issue       (tag_issue),
+    .issue_capture   (issue_capture),
     .issue_series    (issue_series),
     .issue_query     (issue_query),
     .issue_predicate (issue_predicate),
@@ -188,10 +203,12 @@ module tsf_top
 
   tsf_desc_queue u_desc_queue (
     .clk                (clk),
-    .reset_n            (core_reset_n),
+    .reset_n            (queue_reset_n),
+    .test_mode          (test_mode),
     .tag                (tag),
     .tag_free           (tag_free),
     .issue              (tag_issue),
+    .issue_capture      (issue_capture),
     .issue_series       (issue_series),
     .issue_query        (issue_query),
     .issue_predicate    (issue_predicate),
@@ -209,8 +226,7 @@ module tsf_top
     .response_count     (response_count),
     .response_lane      (response_lane),
     .free               (trailer_left),
-    .free_tag           (trailer_tag),
-    .open_blocks        (open_blocks)
+    .free_tag           (trailer_tag)
   );
 
   // SPINE
@@ -218,7 +234,7 @@ module tsf_top
     .clk                (clk),
     .ring_clk           (ring_clk),
     .test_mode          (test_mode),
-    .core_reset_n       (core_reset_n),
+    .core_reset_n       (spine_reset_n),
     .ring_reset_n       (ring_reset_n),
     .top_ring_reset_n   (top_ring_reset_n),
     .slice_reset_n      (slice_reset_n),
@@ -294,7 +310,7 @@ module tsf_top
   // MERGE
   tsf_merger u_merger (
     .clk                (clk),
-    .reset_n            (core_reset_n),
+    .reset_n            (merge_reset_n),
     .test_mode          (test_mode),
     .row_valid          (row_valid),
     .row_lane           (row_lane),
@@ -362,7 +378,7 @@ module tsf_top
     .local_write      (local_write),
     .local_write_data (local_write_data),
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (register_reset_n),
     .core_valid       (core_valid),
     .core_write       (core_write),
     .core_addr        (core_addr),
@@ -381,7 +397,7 @@ module tsf_top
     .local_write      (local_write),
     .local_write_data (local_write_data),
     .clk              (clk),
-    .reset_n          (core_reset_n),
+    .reset_n          (register_reset_n),
     .test_mode        (test_mode),
     .core_valid       (core_valid),
     .core_write       (core_write),
@@ -390,12 +406,12 @@ module tsf_top
     .core_done        (core_done),
     .core_read_data   (core_read_data),
     .read             (query_read),
+    .read_wait        (issue_capture),
     .read_index       (query_index),
     .read_valid       (query_valid),
     .entry            (query_entry),
     .commit_hold      (commit_hold),
     .input_ready      (s_axis_tready),
-    .open_blocks      (open_blocks),
     .block_in         (tag_issue),
     .trailer_out      (trailer_left)
   );
