@@ -63,9 +63,22 @@ gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" --remove-port scan_ou
   || { tail -20 reference.log; exit 1; }
 
 # NETLIST
-sed -e '/^\s*output\b.*\bscan_out\b/ s/output/wire/' \
-    -e '/^module /,/);/ s/\bscan_out\s*,\s*//; /^module /,/);/ s/,\s*scan_out\s*)/)/' \
-    "$netlist" > in/net.v
+python3 - "$netlist" in/net.v <<'END'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+def drop_port(match):
+    ports = [port.strip() for port in match.group(2).split(",")]
+    if "scan_out" not in ports:
+        return match.group(0)
+    return match.group(1) + " ,\n    ".join(port for port in ports if port != "scan_out") + " );"
+
+text = re.sub(r"(^module\s+\S+\s*\()([^;]*?)\);", drop_port, text, flags=re.M)
+text = re.sub(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)", r"\1wire\2", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+END
 cp -r "$stages" in/stages
 
 # JOB

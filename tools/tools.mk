@@ -11,6 +11,7 @@
 # TARGETS
 # synth-LEVEL    build/LEVEL/synth/netlist.v with its reports beside it
 # eq-LEVEL       proves $(EQ_NETLIST_LEVEL) equal to the RTL, in build/LEVEL/eq
+# eq-bad-LEVEL   the same on a copy with one gate changed, which must fail
 # tool-versions  prints the version of each tool
 
 THREADS ?= 4
@@ -45,6 +46,15 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD_DIR)/%/synth/netlist.v
 .PHONY: $(addprefix eq-,$(LEVELS))
 $(addprefix eq-,$(LEVELS)): eq-%: $(BUILD_DIR)/%/synth/netlist.v
 	THREADS=$(THREADS) bash tools/equivalence.sh $* $(EQ_NETLIST_$*) $(BUILD_DIR)/$*/synth/stages $(BUILD_DIR)/$*/eq $(call design_files,$*)
+
+# The same proof on a copy with one AND gate turned into an OR must fail.
+.PHONY: $(addprefix eq-bad-,$(LEVELS))
+$(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
+	@mkdir -p $(BUILD_DIR)/$*/eq_bad_input
+	sed '0,/^  AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(EQ_NETLIST_$*) > $(BUILD_DIR)/$*/eq_bad_input/netlist.v
+	@cmp -s $(EQ_NETLIST_$*) $(BUILD_DIR)/$*/eq_bad_input/netlist.v && { echo "no AND2x2 to change in $(EQ_NETLIST_$*)"; exit 1; } || true
+	THREADS=$(THREADS) bash tools/equivalence.sh $* $(BUILD_DIR)/$*/eq_bad_input/netlist.v $(BUILD_DIR)/$*/synth/stages $(BUILD_DIR)/$*/eq_bad $(call design_files,$*); \
+	  status=$$?; if [ $$status -eq 1 ]; then echo "the changed netlist is found unequal, as it must be"; else echo "the changed netlist gave exit $$status, not 1"; exit 1; fi
 
 .PHONY: tool-versions
 tool-versions:
