@@ -37,6 +37,9 @@ module tsf_dispatcher
   localparam int NUMBER_BITS = $clog2(GLOBAL_LANES);
   localparam int SLICE_BITS = $clog2(SLICES);
   localparam int MAX_BEATS = 64;
+  // Header bits above the query's valid flag are always 0 and are not stored
+  localparam int FIRST_BITS = D_PRED_LSB + 2;
+  localparam int STORED_BITS = D_QVALID_BIT + 1;
 
   logic                               input_valid;
   logic                               input_load;
@@ -61,7 +64,7 @@ module tsf_dispatcher
   logic                               take;
   logic                               dispatch;
   logic                               cut;
-  logic [HDR_BITS-1:0]                first_hdr;
+  logic [FIRST_BITS-1:0]              first_hdr;
   logic [GLOBAL_LANES-1:0][1:0]       credits;
   logic [NUMBER_BITS-1:0]             pointer;
   logic [NUMBER_BITS-1:0]             choice;
@@ -77,14 +80,14 @@ module tsf_dispatcher
   logic [NUMBER_BITS-1:0]             stage1_lane;
   logic                               stage1_first;
   logic                               stage1_last;
-  logic [HDR_BITS-1:0]                stage1_hdr;
+  logic [FIRST_BITS-1:0]              stage1_hdr;
   logic [BEAT_BITS-1:0]               stage1_data;
   logic                               stage2_valid;
   logic                               stage2_clk;
   logic [NUMBER_BITS-1:0]             stage2_lane;
   logic                               stage2_first;
   logic                               stage2_last;
-  logic [HDR_BITS-1:0]                stage2_hdr;
+  logic [STORED_BITS-1:0]             stage2_hdr;
   logic [BEAT_BITS-1:0]               stage2_data;
 
   // INPUT REGISTER
@@ -280,7 +283,7 @@ module tsf_dispatcher
     end else begin
       stage1_lane <= block_lane;
       stage1_last <= source_last || cut;
-      stage1_hdr <= HDR_BITS'(cut) << D_CUT_BIT;
+      stage1_hdr <= FIRST_BITS'(cut) << D_CUT_BIT;
     end
     stage1_data <= source_data;
   end
@@ -306,11 +309,9 @@ module tsf_dispatcher
     stage2_lane <= stage1_lane;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
-    stage2_hdr <= stage1_hdr;
+    stage2_hdr <= STORED_BITS'(stage1_hdr);
+    stage2_hdr[D_QVALID_BIT] <= stage1_first && query_valid;
     stage2_data <= stage1_data;
-    if (stage1_first) begin
-      stage2_hdr[D_QVALID_BIT] <= query_valid;
-    end
   end
 
   // The query entry leaves the SRAM in this cycle and goes straight to the spine bank.
@@ -319,7 +320,7 @@ module tsf_dispatcher
   assign disp_lane = LANE_BITS'(stage2_lane % NUMBER_BITS'(LANES));
   assign disp_first = stage2_first;
   assign disp_last = stage2_last;
-  assign disp_hdr = stage2_hdr;
+  assign disp_hdr = HDR_BITS'(stage2_hdr);
   assign disp_data = stage2_first ? query_entry : stage2_data;
 
   // CHECKS

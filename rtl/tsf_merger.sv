@@ -108,6 +108,9 @@ module tsf_merger
     logic [DEPTH-1:0][LANE_BITS-1:0]  lane;
     logic [DEPTH-1:0]                 marker;
     logic                             head_marker;
+    logic                             second_marker;
+    logic                             marker_one;
+    logic                             marker_two;
     logic                             next_marker;
     logic                             next_filled;
     logic                             next_ready;
@@ -251,13 +254,25 @@ module tsf_merger
       point_count <= response_count;
     end
 
+    // MARKER AFTER THE HEAD
+    // The marker flag of the entry after the next head is registered, so the
+    // head state needs no lookup by pointer.
+    assign marker_one = row_valid[slice] && write_pointer[slice] == read_pointer[slice] + POINTER_BITS'(1)
+                        ? row_end[slice] : marker[read_pointer[slice] + POINTER_BITS'(1)];
+    assign marker_two = row_valid[slice] && write_pointer[slice] == read_pointer[slice] + POINTER_BITS'(2)
+                        ? row_end[slice] : marker[read_pointer[slice] + POINTER_BITS'(2)];
+
+    always_ff @(posedge clk) begin
+      second_marker <= take[slice] ? marker_two : marker_one;
+    end
+
     // HEAD
     // The head's state is registered from both outcomes of this cycle's take,
     // so the packing starts from flops.
     always_comb begin
       if (take[slice]) begin
         next_ready = several[slice] || row_valid[slice];
-        next_marker = several[slice] ? marker[read_pointer[slice] + POINTER_BITS'(1)] : row_end[slice];
+        next_marker = several[slice] ? second_marker : row_end[slice];
         next_filled = fill[slice] || (describe == READY && !head_marker);
       end else begin
         next_ready = occupied[slice] || row_valid[slice];
@@ -302,6 +317,8 @@ module tsf_merger
       !row_valid[slice] || count[slice] < FILL_BITS'(DEPTH));
     fill_flags: assert property (@(posedge clk) disable iff (!reset_n)
       occupied[slice] == (count[slice] != '0) && several[slice] == (count[slice] > FILL_BITS'(1)));
+    marker_after_head: assert property (@(posedge clk) disable iff (!reset_n)
+      !several[slice] || second_marker == marker[read_pointer[slice] + POINTER_BITS'(1)]);
     head_state: assert property (@(posedge clk) disable iff (!reset_n)
       head_ready[slice] == (count[slice] != '0 && (!marker[read_pointer[slice]] || describe == READY))
       && (count[slice] == '0 || head_marker == marker[read_pointer[slice]]));

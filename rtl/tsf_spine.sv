@@ -39,6 +39,8 @@ module tsf_spine
 
   // Slices 0 and 2 form the west column, 1 and 3 the east one.
   localparam int COLUMNS = 2;
+  // Dispatch header bits above the query's valid flag are always 0 and are not stored
+  localparam int STORED_BITS = D_QVALID_BIT + 1;
 
   logic [COLUMNS-1:0]                   column_reset_n;
   logic [COLUMNS-1:0]                   column_load;
@@ -46,7 +48,7 @@ module tsf_spine
   logic [COLUMNS-1:0][LANE_BITS-1:0]    column_lane;
   logic [COLUMNS-1:0]                   column_first;
   logic [COLUMNS-1:0]                   column_last;
-  logic [COLUMNS-1:0][HDR_BITS-1:0]     column_hdr;
+  logic [COLUMNS-1:0][STORED_BITS-1:0]  column_hdr;
   logic [COLUMNS-1:0][BEAT_BITS-1:0]    column_data;
   logic [SLICES-1:0]                    ring_stop_reset_n;
   logic [SLICES-1:0]                    row_clk;
@@ -71,7 +73,7 @@ module tsf_spine
       column_lane[column] <= disp_lane;
       column_first[column] <= disp_first;
       column_last[column] <= disp_last;
-      column_hdr[column] <= disp_hdr;
+      column_hdr[column] <= disp_hdr[STORED_BITS-1:0];
       column_data[column] <= disp_data;
     end
   end
@@ -96,7 +98,7 @@ module tsf_spine
     assign slice_disp_lane[slice] = column_lane[COLUMN];
     assign slice_disp_first[slice] = column_first[COLUMN];
     assign slice_disp_last[slice] = column_last[COLUMN];
-    assign slice_disp_hdr[slice] = column_hdr[COLUMN];
+    assign slice_disp_hdr[slice] = HDR_BITS'(column_hdr[COLUMN]);
     assign slice_disp_data[slice] = column_data[COLUMN];
 
     always_ff @(posedge clk) begin
