@@ -75,6 +75,9 @@ $(call stage_def,$(1),7_cts): $(call sums,$(call stage_def,$(1),6_detail_place) 
 $(call stage_def,$(1),8_global_route): $(call sums,$(call stage_def,$(1),7_cts) flow/scripts/global_route.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),8_global_route,flow/scripts/global_route.tcl,$(call stage_dir,$(1),7_cts)/7_cts.odb)
 
+$(call stage_def,$(1),9_detail_route): $(call sums,$(call stage_def,$(1),8_global_route) flow/scripts/detail_route.tcl $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,$(call stage_dir,$(1),8_global_route)/8_global_route.odb)
+
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(foreach stage,$(STAGES),$(1)-$(stage): $(call stage_def,$(1),$(stage))
 )

@@ -47,11 +47,14 @@ foreach inst [insts_of fakeram7_64x256] {
   lappend buffers($lane) $inst
 }
 foreach {lane edge} $lane_edges {
-  set y $y1
+  # A small gap between the pair keeps the top pin of the lower buffer
+  # clear of the upper one's M4 obstruction. It is a whole number of M4
+  # pitches, so the pins stay on their tracks.
+  set y [expr {$y1 + $macro_stack_gap}]
   foreach inst $buffers($lane) {
     set master [$inst getMaster]
     set width [um [$master getWidth]]
-    set y [expr {$y - [um [$master getHeight]]}]
+    set y [expr {$y - $macro_stack_gap - [um [$master getHeight]]}]
     if {$edge eq "west"} {
       fix_macro $inst $x0 $y MY
     } else {

@@ -26,6 +26,7 @@ set lane_pattern {lane\W*(\d+)}
 set lane_edges {0 west 1 east}
 set row_fifo_channel 16.2
 set macro_halo 1.0
+set macro_stack_gap 0.576
 set pin_strip_width 4.0
 
 # POWER GRID
@@ -67,6 +68,9 @@ set hold_buffer_percent 10
 # lane 1's two buffers meet. The upper layers keep more of their tracks, M3 a
 # little more, M2 its cut for pin access.
 set route_adjustments {M2 0.3 M3 0.25 M4-M6 0.1}
+set pin_layer_macros M4
+set pin_cover_layer M5
+set pin_cover_depth 0.05
 
 # CHECKS
 set macro_orientations {fakeram7_64x256 {R0 MY} fakeregfile_128x64 {R0 MY}}
