@@ -110,7 +110,7 @@ module tsf_desc_queue
 
   // WRITE PIPELINE
   // The descriptor is taken in every cycle that a header waits, so the late
-  // issue decision only sets a valid bit. It then moves east through one more
+  // header decision only sets a valid bit. It then moves east through one more
   // register to the SRAM port, because the dispatcher and the SRAM sit at
   // opposite ends of the die. Its block's marker, which reads it, comes many
   // cycles later.
