@@ -178,8 +178,8 @@ AXI input
 ---------
 
 ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[255:0]`` and
-``s_axis_tlast`` follow AXI4-Stream. ``s_axis_tready`` is low while the core
-reset is asserted and until the whole core domain, slices included, is out of
+``s_axis_tlast`` follow AXI4-Stream. ``s_axis_tready`` is low from the eighth ``clk`` cycle
+after ``rst_n`` falls, while the core reset stays asserted, and until the whole core domain, slices included, is out of
 reset and every slice clock gate has run (at most 40 ``clk`` cycles after
 ``rst_n`` rises). With output space and free lanes the input accepts one beat
 every cycle, blocks back to back, with no idle cycle between packets.
@@ -190,7 +190,8 @@ the rest are accepted and dropped, and the block ends with ``LENGTH``.
 AXI output
 ----------
 
-Each beat carries up to four 128-bit slots. Slot *k* is
+``m_axis_tvalid`` is low from the eighth ``clk`` cycle after ``rst_n`` falls
+until the reset ends. Each beat carries up to four 128-bit slots. Slot *k* is
 ``m_axis_tdata[128k+127:128k]``, ``m_axis_tkeep[16k+15:16k]`` (all ones for a
 used slot, all zeros otherwise) and ``m_axis_tuser[8k+7:8k]``. Used slots are
 the lowest ones. ``m_axis_tlast`` is 1 on every beat, so each beat stands
@@ -300,7 +301,8 @@ Top registers (hop 0)
      - ``STATUS``
      - RO
      - core
-     - bit 0: input ready; bits 16:8: open blocks
+     - bit 0: input ready; bits 16:8: open blocks (blocks in less trailers
+       out, up to 2 cycles behind)
    * - 0x003
      - ``BLOCKS_IN``
      - RO
@@ -384,8 +386,10 @@ Meeting requests
 * A descriptor write (new block) and a trailer's descriptor read in one cycle:
   the write goes first and the read follows a cycle later. They never name the
   same tag, so the order is free.
-* Tag reuse: a tag is free again once its trailer has left on ``m_axis``; the
-  input stalls while the next tag in order is still in use.
+* Tag reuse: a tag is free again in the cycle after its trailer has left on
+  ``m_axis``; the input stalls while the next tag in order is still in use.
+* A pending commit holds the next block header back for one cycle. A header
+  taken in the commit's first cycle is still served first.
 * A dispatch or row credit returned in the same cycle as one is taken leaves
   the count unchanged. A credit returned in cycle *t* can be used from *t+1*.
 

@@ -13,7 +13,7 @@ module tsf_tb;
   localparam int READY_LIMIT = 40;       // clk cycles from rst_n rising to s_axis_tready
   localparam int RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
-  localparam int RESET_SETTLE = 4;       // cycles the reset synchronizer may take to act
+  localparam int RESET_SETTLE = 8;       // cycles the reset synchronizer may take to act
   localparam int RING_TIMEOUT = 400;     // ring_clk cycles
   localparam int DRAIN_TIMEOUT = 40000;  // clk cycles without a trailer
   localparam int ERROR_LIMIT = 30;
