@@ -64,6 +64,22 @@ scheme = "qualified"
 from = ["u_ring_node.read_hold"]
 reason = "core read data, held until the acknowledge has passed its synchronizer into the ring domain"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_query_table.g_stage[*].value"]
+to = ["u_query_table.staged"]
+reason = "staged query words, which the ring holds still while the commit that captures them passes the ring node's request synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_slice.core_clk_req"]
+reason = "each slice's clock request, a ring-domain register in the slice, taken into the core domain by the clock control"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.u_ring_reset_sync.q"]
+reason = "the synchronized ring reset, taken into the core domain only to hold the slice clock gates open"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
