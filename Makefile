@@ -14,11 +14,12 @@ endif
 THREADS ?= 4
 BUILD_DIR ?= build
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 SUMS := $(BUILD_DIR)/sums
 STAGES := 1_floorplan 2_power_grid 3_scan 4_global_place 5_scan_stitch 6_detail_place \
   7_cts 8_global_route 9_detail_route 10_finish
 
-.PHONY: all place ci-place abstract pictures check-floorplan test-check-floorplan clean-layout FORCE
+.PHONY: all place route ci-place abstract pictures check-floorplan test-check-floorplan clean-layout FORCE
 all: place
 
 # CONTENT SUMS
@@ -34,8 +35,10 @@ stage_dir = $(BUILD_DIR)/$(1)/$(2)
 stage_def = $(BUILD_DIR)/$(1)/$(2)/$(2).def
 common_inputs = flow/scripts/load.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
 
-# The top reads the slice as a hardened block, by its abstract and its SS view.
-block_views_tsf_top = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib
+# The top reads the routed slice as a hardened block, by its abstract and its
+# timing views, SS until the tree and SS with FF after it.
+block_views_tsf_top = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib \
+  $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ff.lib
 block_env_tsf_top = BLOCK_LEF=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef BLOCK_LIB=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib
 
 # run LEVEL, STAGE, SCRIPT, INPUT
@@ -46,6 +49,24 @@ env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(4) \
   $(PNR) $(3) > $(call stage_dir,$(1),$(2))/log.txt 2>&1 \
   || (tail -40 $(call stage_dir,$(1),$(2))/log.txt; exit 1)
 @grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path|clock|electrical|overflow|violations)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
+endef
+
+# GDS
+# The kit's cell layouts are merged into the finished DEF. The memories have
+# no layout and stay black boxes of their LEF size.
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEF = $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x64.lef
+block_lef_tsf_top = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef
+block_gds_tsf_top = $(BUILD_DIR)/tsf_slice/layout/final.gds
+
+define stream_gds
+$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(call stage_def,$(1),10_finish) --top $(1) \
+  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEF) $(MACRO_LEF) $(block_lef_$(1)) \
+  --gds $(KIT_GDS) $(block_gds_$(1)) --black-box 'fake*' --out $(call stage_dir,$(1),10_finish)/10_finish.gds \
+  > $(call stage_dir,$(1),10_finish)/gds.log 2>&1 || (tail -20 $(call stage_dir,$(1),10_finish)/gds.log; exit 1)
+@tail -1 $(call stage_dir,$(1),10_finish)/gds.log
 endef
 
 # LAYOUT STAGES
@@ -78,11 +99,15 @@ $(call stage_def,$(1),8_global_route): $(call sums,$(call stage_def,$(1),7_cts) 
 $(call stage_def,$(1),9_detail_route): $(call sums,$(call stage_def,$(1),8_global_route) flow/scripts/detail_route.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,$(call stage_dir,$(1),8_global_route)/8_global_route.odb)
 
+$(call stage_def,$(1),10_finish): $(call sums,$(call stage_def,$(1),9_detail_route) flow/scripts/finish.tcl flow/scripts/stream_gds.py $(call common_inputs,$(1)))
+	$$(call run_stage,$(1),10_finish,flow/scripts/finish.tcl,$(call stage_dir,$(1),9_detail_route)/9_detail_route.odb)
+	$$(call stream_gds,$(1))
+
 .PHONY: $(addprefix $(1)-,$(STAGES))
 $(foreach stage,$(STAGES),$(1)-$(stage): $(call stage_def,$(1),$(stage))
 )
 
-$(foreach stage,1_floorplan 6_detail_place,$(BUILD_DIR)/$(1)/pictures/$(stage).png: $(call stage_def,$(1),$(stage)) flow/scripts/picture.tcl
+$(foreach stage,1_floorplan 6_detail_place 10_finish,$(BUILD_DIR)/$(1)/pictures/$(stage).png: $(call stage_def,$(1),$(stage)) flow/scripts/picture.tcl
 	@mkdir -p $$(@D)
 	env LEVEL=$(1) DEF=$$< PNG=$$@ $(block_env_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 
@@ -93,17 +118,43 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 place: tsf_slice-6_detail_place tsf_top-6_detail_place
 
+# The slice is routed and its views written before the top's floorplan reads them.
+route: tsf_slice-layout abstract tsf_top-layout
+
 # CI runs the slice through global placement and stitching, and holds it to
 # the floorplan and scan targets.
 ci-place: tsf_slice-6_detail_place check-floorplan
 
-pictures: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/pictures/1_floorplan.png $(BUILD_DIR)/$(level)/pictures/6_detail_place.png)
+pictures: $(foreach level,$(LEVELS),$(foreach stage,1_floorplan 6_detail_place 10_finish,$(BUILD_DIR)/$(level)/pictures/$(stage).png))
 
 # SLICE VIEWS
-abstract: $(block_views_tsf_top)
+# The routed slice's abstract, and a timing view for each corner, each
+# written in a session of its own.
+VIEW_CORNERS := SS TT FF
+slice_views = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef \
+  $(foreach corner,ss tt ff,$(BUILD_DIR)/tsf_slice/abstract/tsf_slice_$(corner).lib)
+abstract: $(slice_views)
 
-$(block_views_tsf_top) &: $(call sums,$(call stage_def,tsf_slice,6_detail_place) flow/scripts/abstract.tcl $(call common_inputs,tsf_slice))
-	$(call run_stage,tsf_slice,abstract,flow/scripts/abstract.tcl,$(call stage_dir,tsf_slice,6_detail_place)/6_detail_place.odb)
+$(slice_views) &: $(call sums,$(call stage_def,tsf_slice,10_finish) flow/scripts/abstract.tcl flow/constraints/tsf_slice_views.sdc $(call common_inputs,tsf_slice))
+	@mkdir -p $(BUILD_DIR)/tsf_slice/abstract
+	for corner in $(VIEW_CORNERS); do \
+	  env LEVEL=tsf_slice OUT=$(BUILD_DIR)/tsf_slice/abstract CORNER=$$corner \
+	    IN=$(call stage_dir,tsf_slice,10_finish)/10_finish.odb SDC=flow/constraints/tsf_slice_views.sdc \
+	    $(PNR) flow/scripts/abstract.tcl > $(BUILD_DIR)/tsf_slice/abstract/log_$$corner.txt 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/tsf_slice/abstract/log_$$corner.txt; exit 1); \
+	done
+
+# LAYOUT HAND-OFF
+# The finished stage of each level under the names that sign-off reads.
+define layout_rule
+$(BUILD_DIR)/$(1)/layout/final.def: $(call stage_def,$(1),10_finish)
+	@mkdir -p $$(@D)
+	$(foreach kind,def gds odb v,cp $(call stage_dir,$(1),10_finish)/10_finish.$(kind) $$(@D)/final.$(kind) &&) true
+
+.PHONY: $(1)-layout
+$(1)-layout: $(BUILD_DIR)/$(1)/layout/final.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 
 # FLOORPLAN AND SCAN CHECK
 # It reads the latest placed database of each level that has one.

@@ -1,24 +1,23 @@
 source [file dirname [info script]]/load.tcl
 
-read_kit
+# One corner per session: with several loaded, every view would get the slow
+# corner's clock-to-output. The constraints are the views mode, which leaves
+# out the driving cells that would be counted into every arc.
+set corner $::env(CORNER)
+read_kit $corner
 read_db $::env(IN)
-
-# The view's constraints leave out the driving cells, which would otherwise be
-# counted into every arc of the model.
-set source [open $::env(SDC)]
-set lines [split [read $source] "\n"]
-close $source
-set view_sdc [open $out/view.sdc w]
-puts $view_sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
-close $view_sdc
-set ::env(SDC) $out/view.sdc
+set ::clock_tree_built 1
 read_constraints
 set_wire_values
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # The abstract blocks every layer up to the slice's top one, so the top crosses
 # a slice on M7 alone.
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
 
-# One corner per session, the slow one
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_ss $out/${level}_ss.lib
+set view ${level}_[string tolower $corner]
+write_timing_model -library_name $view $out/$view.lib
+puts "view: $out/$view.lib"

@@ -39,7 +39,23 @@ foreach inst [insts_of $macro_masters] {
 }
 
 # ROUTE
-detailed_route -output_drc $out/drc.rpt -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# TIMING ON EXTRACTED WIRES
+# Extracted wires show a few slews over the limit that the estimates missed,
+# and hold at FF within the margin: each round repairs, routes the touched
+# nets again and extracts anew.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
+  -extract_args $extraction_options
+foreach cover $covers {
+  odb::dbObstruction_destroy $cover
+}
+
+# CHECK
+detailed_route -check_only -output_drc $out/drc.rpt
 set violations 0
 if {[file exists $out/drc.rpt]} {
   set report [open $out/drc.rpt]
@@ -47,15 +63,11 @@ if {[file exists $out/drc.rpt]} {
   close $report
 }
 puts "violations: $violations after detailed routing"
-foreach cover $covers {
-  odb::dbObstruction_destroy $cover
-}
 
-# TIMING ON EXTRACTED WIRES
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage
+# Extraction drops the router's patches, so the stage is saved first.
 save_stage 9_detail_route
+extract_parasitics -for_timing {*}$extraction_options
+report_stage
 if {$violations > 0} {
   error "detailed routing left $violations violations"
 }

@@ -334,7 +334,8 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Standard cells, taps included, over the core less its macros and blocks.
+# Standard cells, taps included and fill left out, over the core less its
+# macros and blocks.
 proc report_utilization {} {
   set block [ord::get_db_block]
   set cells 0.0
@@ -344,6 +345,8 @@ proc report_utilization {} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       set macros [expr {$macros + [master_area $master]}]
+    } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
     } else {
       set cells [expr {$cells + [master_area $master]}]
       incr count

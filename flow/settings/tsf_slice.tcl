@@ -72,6 +72,13 @@ set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05
 
+# FINISH
+# Each threshold flavour needs its own fillers beside its cells.
+set fill_cells {}
+foreach flavour $threshold_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
 # CHECKS
 set macro_orientations {fakeram7_64x256 {R0 MY} fakeregfile_128x64 {R0 MY}}
 set pin_edges {* south}
