@@ -13,6 +13,7 @@
 # eq-LEVEL       proves $(EQ_NETLIST_LEVEL) equal to the RTL, in build/LEVEL/eq
 # eq-bad-LEVEL   the same on a copy with one gate changed, which must fail
 # tool-versions  prints the version of each tool
+# ci             every CI step in turn, then 'N passed, N failed'; fails if one did
 
 THREADS ?= 4
 LEVELS := tsf_slice tsf_top
@@ -55,6 +56,36 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 	@cmp -s $(EQ_NETLIST_$*) $(BUILD_DIR)/$*/eq_bad_input/netlist.v && { echo "no AND2x2 to change in $(EQ_NETLIST_$*)"; exit 1; } || true
 	THREADS=$(THREADS) bash tools/equivalence.sh $* $(BUILD_DIR)/$*/eq_bad_input/netlist.v $(BUILD_DIR)/$*/synth/stages $(BUILD_DIR)/$*/eq_bad $(call design_files,$*); \
 	  status=$$?; if [ $$status -eq 1 ]; then echo "the changed netlist is found unequal, as it must be"; else echo "the changed netlist gave exit $$status, not 1"; exit 1; fi
+
+# CI
+# The slice is laid out through detailed placement and its last netlist is
+# proved against the RTL. Each level's sources and bench are judged, and its
+# constraints at the earliest database it has: the placed slice, the
+# synthesized top (with the slice as its RTL, since it has no views yet).
+CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
+CI_STEPS = $(addprefix ci-bench-,$(LEVELS)) ci-place ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
+
+.PHONY: ci ci-eq-tsf_slice $(addprefix ci-bench-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-ci/$*
+
+ci-eq-tsf_slice: $(CI_PLACED_tsf_slice).def
+	$(MAKE) --no-print-directory eq-tsf_slice EQ_NETLIST_tsf_slice=$(CI_PLACED_tsf_slice).v
+
+ci-early-tsf_slice: $(CI_PLACED_tsf_slice).def
+	signoff run signoff/tsf_slice.toml --early $< -j $(THREADS) --out $(BUILD_DIR)/signoff-ci/tsf_slice.early
+
+ci-early-tsf_top: $(call SYNTH_NETLIST,tsf_top)
+	signoff run signoff/tsf_top.toml --early $< -D slice_views=rtl -j $(THREADS) --out $(BUILD_DIR)/signoff-ci/tsf_top.early
 
 .PHONY: tool-versions
 tool-versions:
