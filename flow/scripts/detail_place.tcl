@@ -3,6 +3,33 @@ source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
 timing_check
 
+# PORT BUFFERS
+# Each port that switches must meet a buffer, an inverter or a register
+# first. Where synthesis left a port on other logic, a buffer goes next to
+# its pin and is kept through the later repairs.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk ring_clk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [$bterm getFirstPinLocation] -> x y
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -location [list [um $x] [um $y]] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers added"
+
 # REPAIR
 # The scan enable reaches every flop; repair builds its buffer tree together
 # with the slew and load fixes of the functional nets.

@@ -45,6 +45,8 @@ set sync_first_stage meta
 set place_density 0.62
 set timing_driven 1
 
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
 # CLOCK TREE
 # The tree is built to 50 ps of transition, inside the later stepping's 65 ps,
 # from SLVT buffers, which keep insertion well under the 250 ps budget.
