@@ -44,6 +44,35 @@ set lockup_master DLLx1_ASAP7_75t_R
 set place_density 0.55
 set timing_driven 1
 
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# As in the slice: built to 50 ps of transition from SLVT buffers. The slice
+# views carry the slices' own insertion, so the tree reaches their clock pins
+# that much earlier.
+set cts_max_slew 50
+set cts_max_skew 30
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# REPAIR
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 10
+
+# ROUTING
+set route_adjustments {M2 0.3 M3 0.25 M4-M7 0.1}
+set pin_layer_macros M4
+set pin_cover_layer M5
+set pin_cover_depth 0.05
+
+# FINISH
+set fill_cells {}
+foreach flavour $threshold_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
 # CHECKS
 set macro_orientations {fakeram7_64x256 {R0 MY} fakeram_256x64 {R0 MY} tsf_slice {R0 MX}}
 set pin_edges {s_axis_* west m_axis_* east * south}
