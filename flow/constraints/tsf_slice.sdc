@@ -52,24 +52,27 @@ if {$sdc_mode eq "shift"} {
 }
 
 # PORT BUDGETS
-# Every slice port is registered at both ends of the spine. The outside
-# half of the period holds the spine register, its wire to the pin and the
-# skew between levels; the inside half the pin's wire to the boundary
-# register. Shift gives every port the ring's budget.
+# Every slice port is registered at both ends of the spine, and each side
+# starts from half the period: the outside half holds the spine register,
+# its wire to the pin and the skew between levels, the inside half the pin's
+# wire to the boundary register. An input arrives no earlier than a spine
+# flop's clock-to-output at FF. Shift gives every port the ring's budget.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 if {$sdc_mode eq "shift"} {
   set core_budget 4500
+  set core_earliest 0
 } else {
-  set core_budget 555
+  set core_budget 550
+  set core_earliest 30
 }
 set ring_budget 4500
 
 # DISPATCH
 set dispatch_in [get_ports {disp_valid disp_lane* disp_first disp_last disp_hdr* disp_data*}]
 set_input_delay {*}$core -max $core_budget $dispatch_in
-set_input_delay {*}$core -min 0 $dispatch_in
+set_input_delay {*}$core -min $core_earliest $dispatch_in
 set_output_delay {*}$core -max $core_budget [get_ports disp_credit*]
 set_output_delay {*}$core -min 0 [get_ports disp_credit*]
 
@@ -78,13 +81,13 @@ set row_out [get_ports {row_valid row_data* row_lane* row_end}]
 set_output_delay {*}$core -max $core_budget $row_out
 set_output_delay {*}$core -min 0 $row_out
 set_input_delay {*}$core -max $core_budget [get_ports row_credit]
-set_input_delay {*}$core -min 0 [get_ports row_credit]
+set_input_delay {*}$core -min $core_earliest [get_ports row_credit]
 
 # CORE RESET AND TEST
 # The core reset comes from a spine register, so it is timed like data.
 set core_controls [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -max $core_budget $core_controls
-set_input_delay {*}$core -min 0 $core_controls
+set_input_delay {*}$core -min $core_earliest $core_controls
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -max $core_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out

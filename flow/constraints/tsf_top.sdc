@@ -62,7 +62,7 @@ if {$sdc_mode eq "shift"} {
 } else {
   set input_budget 500
   set output_budget 445
-  set test_budget 555
+  set test_budget 550
 }
 set ring_budget 4500
 
@@ -99,9 +99,8 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # RESETS
 # Both reset pins are asynchronous and enter through a two-flop synchronizer
 # in their own domain. The bound keeps the pin's wire to the first stage
-# within one cycle of that domain.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# within one core cycle.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # Hold at a synchronizer's first stage means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
