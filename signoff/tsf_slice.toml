@@ -17,7 +17,8 @@ sdc = ["flow/constraints/tsf_slice_shift.sdc"]
 
 # PORT BUDGETS
 # Every slice port is registered at both ends of the spine, and each side
-# gets half the core period. Ring ports keep the top's ring budget.
+# starts from half the core period. An input arrives no earlier than a spine
+# flop's clock-to-output at FF. Ring ports keep the top's ring budget.
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
@@ -27,8 +28,8 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.03, 0.55]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "*"

@@ -39,8 +39,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
 
 # CROSSINGS
 [[crossing]]
