@@ -48,7 +48,7 @@ env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(4) \
   NETLIST=$(call SYNTH_NETLIST,$(1)) SDC=flow/constraints/$(1).sdc $(block_env_$(1)) \
   $(PNR) $(3) > $(call stage_dir,$(1),$(2))/log.txt 2>&1 \
   || (tail -40 $(call stage_dir,$(1),$(2))/log.txt; exit 1)
-@grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path|clock|electrical|overflow|violations)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
+@grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path|clock|electrical|overflow|violations|port buffers|eco size|hold buffers|gds)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
 endef
 
 # GDS

@@ -3,6 +3,31 @@ source [file dirname [info script]]/load.tcl
 load_stage $::env(IN) {SS FF}
 timing_check
 
+# BLOCK CLOCK GATES
+# A hardened block's clock gate goes right beside the block's clock pin, so
+# the gated net into the block is short and its delay is the same for every
+# block. Legalization then finds it a site next to that spot.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [insts_of $block_masters] {
+  set iterm [$inst findITerm clk]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock of [$inst getName] comes through no clock gate"
+  }
+  set gate [$driver getInst]
+  lassign [$iterm getAvgXY] -> x y
+  set height [[$gate getMaster] getHeight]
+  set y [expr {[[$inst getBBox] yMin] >= $y ? $y - 2 * $height : $y + $height}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts "clock gate [$gate getName] beside [$inst getName]/clk"
+  incr moved
+}
+if {$moved > 0} {
+  detailed_placement
+}
+
 # TREE
 # Every clock net, those behind the clock gates too, is built well inside the
 # tighter transition limit of the later stepping, because its changes may not

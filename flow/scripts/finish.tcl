@@ -31,3 +31,40 @@ save_stage 10_finish
 set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics -for_timing {*}$extraction_options
 report_stage
+
+# ECO SIZE
+# The later stepping adds 5 ps of hold uncertainty and cuts the transition
+# limit to 65 ps with at most 3% of the cells touched: count the hold ends
+# within 10 ps of failing, the pins between 65 and 90 ps, and the hold buffers
+# that this stepping already holds.
+set hold_ends [dict create]
+foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 10 -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set hold_ends [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set_max_transition 65 [current_design]
+with_output_to_variable limits {report_check_types -max_slew -violators}
+set slow_nets [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $limits] {
+  dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+}
+set cells 0
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + [master_area $master]}]
+  }
+}
+puts [format "eco size: %d hold ends under 10 ps, %d nets over 65 ps, against %d cells (3%% is %d)" \
+  [dict size $hold_ends] [dict size $slow_nets] $cells [expr {int(0.03 * $cells)}]]
+puts [format "hold buffers: %d cells, %.1f um2, %.1f%% of cell area" $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]

@@ -35,6 +35,9 @@ set strap_pitch 10.8
 set strap_width_m5 0.216
 set strap_width_m6 0.288
 set pin_layer_supply M6
+set dense_grid_masters {fakeregfile_128x64}
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.54
 
 # SCAN
 # Chains 0 to 3 share the core clock's flops, chain 4 holds the ring clock's.
