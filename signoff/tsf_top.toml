@@ -86,3 +86,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains"
+
+# Each chain passes a lockup latch where it leaves the top's clock for a
+# slice's gated clock, so that the next flop takes the bit a half cycle later.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the top's segment and each slice, inserted by the layout flow"
+
