@@ -1,0 +1,83 @@
+# SIMULATION CHECKS
+# The placed netlists are $(SCAN_DIR)/LEVEL/STAGE/STAGE.v and the synthesized
+# ones $(FOUR_STATE_NETLIST_DIR)/LEVEL/synth/netlist.v, so a finished copy of
+# the layout elsewhere can stand in while build/ is rebuilt.
+PYTHON ?= python3
+SIMCHECKS_DIR ?= $(BUILD_DIR)/simchecks
+SIM_CELLS := $(SIMCHECKS_DIR)/cells/asap7_cells.v
+SCAN_DIR ?= $(BUILD_DIR)
+SCAN_STAGE ?= 6_detail_place
+FOUR_STATE_NETLIST_DIR ?= $(BUILD_DIR)
+FOUR_STATE_CASE ?= tests/cases/idle
+
+scan_netlist = $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/$(SCAN_STAGE).v
+synth_netlist = $(FOUR_STATE_NETLIST_DIR)/$(1)/synth/netlist.v
+scan_models_tsf_slice = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
+scan_models_tsf_top = $(scan_models_tsf_slice) tb/models/fakeram_256x64.sv
+scan_levels_tsf_slice = --level tsf_slice --netlist $(call scan_netlist,tsf_slice)
+scan_levels_tsf_top = --level tsf_top --netlist $(call scan_netlist,tsf_top) --slice-netlist $(call scan_netlist,tsf_slice)
+
+# run LEVEL, WORK, EXTRA
+scan_shift = SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py $(scan_levels_$(1)) --cells $(SIM_CELLS) \
+  --models $(scan_models_$(1)) --work $(2) $(3)
+
+four_state = SIM="$(SIM)" $(PYTHON) scripts/four_state.py --case $(FOUR_STATE_CASE) --work $(1) $(2)
+
+.PHONY: check-scan-shift test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist test-four-state
+
+$(SIM_CELLS): scripts/sim_cells.py
+	$(PYTHON) scripts/sim_cells.py $@
+
+# LEVELS
+# The layout stage is rebuilt first when the netlists are the flow's own.
+scan_inputs = $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(foreach level,$(LEVELS),$(call stage_def,$(level),$(SCAN_STAGE))))
+
+check-scan-shift: $(SIM_CELLS) $$(scan_inputs)
+	$(call scan_shift,tsf_slice,$(SIMCHECKS_DIR)/scan_tsf_slice)
+	$(call scan_shift,tsf_top,$(SIMCHECKS_DIR)/scan_tsf_top)
+
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(call four_state,$(SIMCHECKS_DIR)/four_state_rtl)
+
+check-four-state-netlist: $(SIM_CELLS)
+	$(call four_state,$(SIMCHECKS_DIR)/four_state_netlist,--cells $(SIM_CELLS) \
+	  --netlist $(call synth_netlist,tsf_top) --slice-netlist $(call synth_netlist,tsf_slice))
+
+# BAD CASES
+# A case is named after what must fail: trace_* and shift_* edit the placed
+# slice netlist, and a four-state patch names the output that must go unknown.
+SCAN_BAD := $(wildcard tests/cases/scan_bad/*.sed)
+FOUR_STATE_BAD := $(wildcard tests/cases/four_state_bad/*.patch)
+
+test-scan-shift: $(SIM_CELLS)
+	@test -n "$(SCAN_BAD)" || (echo "no bad scan cases"; exit 1)
+	@for edit in $(SCAN_BAD); do \
+	  name=$$(basename $$edit .sed); \
+	  expected=$${name%%_*}; \
+	  work=$(SIMCHECKS_DIR)/scan_bad_$$name; \
+	  mkdir -p $$work; \
+	  if $(call scan_shift,tsf_slice,$$work,--edit $$edit) > $$work/check.log 2>&1; then \
+	    echo "the scan check passed $$edit"; exit 1; \
+	  elif ! grep -q "^FAIL $$expected:" $$work/check.log; then \
+	    echo "the scan check failed $$edit, but not in $$expected"; tail -5 $$work/check.log; exit 1; \
+	  else \
+	    echo "$$edit: $$(grep -m 1 "^FAIL $$expected:" $$work/check.log)"; \
+	  fi; \
+	done
+
+test-four-state:
+	@mkdir -p $(SIMCHECKS_DIR)
+	@test -n "$(FOUR_STATE_BAD)" || (echo "no bad four-state cases"; exit 1)
+	@for patch in $(FOUR_STATE_BAD); do \
+	  signal=$$(basename $$patch .patch); \
+	  work=$(SIMCHECKS_DIR)/four_state_bad_$$signal; \
+	  if $(call four_state,$$work,--patch $$patch) > $$work.log 2>&1; then \
+	    echo "the four-state check passed $$patch"; exit 1; \
+	  elif ! grep -q "^FAIL $$signal is unknown" $$work.log; then \
+	    echo "the four-state check failed $$patch, but not on $$signal"; tail -5 $$work.log; exit 1; \
+	  else \
+	    echo "$$patch: $$(grep -m 1 "^FAIL $$signal is unknown" $$work.log)"; \
+	  fi; \
+	done
