@@ -40,7 +40,7 @@ clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -buf_list $
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again now that it is built.
 set ::clock_tree_built 1
-read_constraints
+read_modes {SS FF}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_insertion

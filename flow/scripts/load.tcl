@@ -26,29 +26,38 @@ proc read_kit {{corners SS}} {
   if {$scoped} {
     define_corners {*}[string tolower $corners]
   }
+  set ::corner_libraries [dict create]
   foreach corner $corners {
-    set scope [expr {$scoped ? [list -corner [string tolower $corner]] : {}}]
+    set files {}
     foreach flavour $threshold_flavours {
       set vt [string map {R RVT L LVT SL SLVT} $flavour]
       foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+        lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
       }
-      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     foreach master $macro_masters {
-      read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+      lappend files $platform/lib/NLDM/$master.lib
     }
     foreach master $block_masters {
-      read_liberty {*}$scope [string map [list _ss.lib _[string tolower $corner].lib] $::env(BLOCK_LIB)]
+      lappend files [string map [list _ss.lib _[string tolower $corner].lib] $::env(BLOCK_LIB)]
     }
+    set scope [expr {$scoped ? [list -corner [string tolower $corner]] : {}}]
+    foreach file $files {
+      read_liberty {*}$scope $file
+    }
+    dict set ::corner_libraries $corner $files
   }
 }
 
 # A constraint that names no object is an error here, not a warning, so that
 # a renamed register or port stops the flow instead of silently losing a path.
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
   sta::redirect_string_begin
-  set failed [catch {read_sdc $::env(SDC)} message]
+  set failed [catch {read_sdc $sdc} message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} {
@@ -72,12 +81,38 @@ proc set_cell_limits {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQN* DFFLQx4*}
 }
 
+# With both corners loaded, the other modes of sign-off are timed beside the
+# flow's own, each at both corners, so that repairs see their hold checks too.
 proc load_stage {odb {corners SS}} {
   read_kit $corners
   read_db $odb
-  read_constraints
+  if {[llength $corners] > 1} {
+    set_mode flow
+    read_modes $corners
+  } else {
+    read_constraints
+  }
   set_wire_values
   set_cell_limits
+}
+
+# The flow's constraints, then each other mode's from its own file beside
+# them; commands are left in the flow's mode. Called again once the tree is
+# built, since port budgets follow the tree.
+proc read_modes {corners} {
+  global level extra_modes
+  read_constraints
+  foreach mode $extra_modes {
+    set_mode $mode
+    read_constraints [file join [file dirname $::env(SDC)] ${level}_$mode.sdc]
+    foreach corner $corners {
+      set scene [string tolower $corner]_$mode
+      if {$scene ni [lmap existing [sta::scenes] {$existing name}]} {
+        define_scene $scene -mode $mode -liberty [dict get $::corner_libraries $corner]
+      }
+    }
+    set_mode flow
+  }
 }
 
 proc save_stage {name} {
@@ -361,7 +396,7 @@ proc report_utilization {} {
 
 # Earliest and latest register clock arrival of each clock at each corner
 proc report_clock_insertion {} {
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  foreach corner [lsearch -all -inline -not [lmap scene [sta::scenes] {$scene name}] *_*] {
     foreach clock [all_clocks] {
       with_output_to_variable text {report_clock_latency -clock $clock -scenes $corner -digits 1}
       if {[regexp {rise -> rise\s+min\s+max.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {

@@ -55,6 +55,8 @@ set cts_max_skew 30
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # REPAIR
+# Hold is repaired in the shift mode too, whose ports may see data at once.
+set extra_modes {shift}
 set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 10
