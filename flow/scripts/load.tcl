@@ -52,10 +52,13 @@ proc read_kit {{corners SS}} {
 
 # A constraint that names no object is an error here, not a warning, so that
 # a renamed register or port stops the flow instead of silently losing a path.
+# Each constraint file picks its mode by sdc_mode, which a file of another
+# mode leaves set, so it is cleared before each read.
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::env(SDC)
   }
+  unset -nocomplain ::sdc_mode
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
   set text [sta::redirect_string_end]

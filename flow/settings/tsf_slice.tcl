@@ -74,7 +74,7 @@ set hold_buffer_percent 10
 # hold buffers crowd the macro inputs, and short of vertical tracks where
 # lane 1's two buffers meet. The upper layers keep more of their tracks, M3 a
 # little more, M2 its cut for pin access.
-set route_adjustments {M2 0.3 M3 0.25 M4-M6 0.1}
+set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
 set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05
