@@ -63,7 +63,7 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 # constraints at the earliest database it has: the placed slice, the
 # synthesized top (with the slice as its RTL, since it has no views yet).
 CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
-CI_STEPS = $(addprefix ci-bench-,$(LEVELS)) ci-place ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
+CI_STEPS = tool-versions $(addprefix ci-bench-,$(LEVELS)) ci-place ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
 
 .PHONY: ci ci-eq-tsf_slice $(addprefix ci-bench-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 ci:
