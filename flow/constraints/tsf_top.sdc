@@ -116,3 +116,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 # Hold between the two clocks means nothing for held data and synchronizers.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The mode holds for this reading alone, so a later file starts from flow.
+unset sdc_mode
