@@ -79,3 +79,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the chains"
+
+# Header bits 47:36 are reserved and always 0, so nothing in the slice reads
+# them; the port keeps the interface's width.
+[[allow]]
+what = "unread_input"
+names = ["disp_hdr[36]", "disp_hdr[37]", "disp_hdr[38]", "disp_hdr[39]", "disp_hdr[40]", "disp_hdr[41]", "disp_hdr[42]", "disp_hdr[43]", "disp_hdr[44]", "disp_hdr[45]", "disp_hdr[46]", "disp_hdr[47]"]
+reason = "reserved bits of the dispatch header, which the interface fixes at 0"
+
