@@ -1,7 +1,6 @@
 source [file dirname [info script]]/load.tcl
 
 load_stage $::env(IN) {SS FF}
-timing_check
 
 # BLOCK CLOCK GATES
 # A hardened block's clock gate goes right beside the block's clock pin, so
@@ -49,10 +48,10 @@ report_worst_slack -min -digits 1
 
 # REPAIR
 # The base margins: transition to 90 ps with some margin kept, setup at SS
-# and hold at both corners with a few ps in hand. Setup repair changes only
-# the cells of failing paths and moves none, so the tree stays as built.
+# and hold at both corners with a few ps in hand. Setup repair moves no
+# cells, so the tree stays as built.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
 
 # LEGALIZATION

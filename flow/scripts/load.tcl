@@ -84,13 +84,15 @@ proc set_cell_limits {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQN* DFFLQx4*}
 }
 
-# With both corners loaded, the other modes of sign-off are timed beside the
-# flow's own, each at both corners, so that repairs see their hold checks too.
+# Up to detailed placement the flow's own constraints time one corner, with
+# the test controls free. With both corners loaded, the modes of sign-off
+# take over, each from its own file beside the flow's and at both corners:
+# the first gives the scenes named by corner alone, the others add theirs, so
+# that repairs see the hold checks of every mode.
 proc load_stage {odb {corners SS}} {
   read_kit $corners
   read_db $odb
   if {[llength $corners] > 1} {
-    set_mode flow
     read_modes $corners
   } else {
     read_constraints
@@ -99,23 +101,24 @@ proc load_stage {odb {corners SS}} {
   set_cell_limits
 }
 
-# The flow's constraints, then each other mode's from its own file beside
-# them; commands are left in the flow's mode. Called again once the tree is
-# built, since port budgets follow the tree.
+# Commands are left in the first mode. Called again once the tree is built,
+# since port budgets follow the tree.
 proc read_modes {corners} {
-  global level extra_modes
-  read_constraints
-  foreach mode $extra_modes {
+  global level signoff_modes
+  foreach mode $signoff_modes {
     set_mode $mode
     read_constraints [file join [file dirname $::env(SDC)] ${level}_$mode.sdc]
+    if {$mode eq [lindex $signoff_modes 0]} {
+      continue
+    }
     foreach corner $corners {
       set scene [string tolower $corner]_$mode
       if {$scene ni [lmap existing [sta::scenes] {$existing name}]} {
         define_scene $scene -mode $mode -liberty [dict get $::corner_libraries $corner]
       }
     }
-    set_mode flow
   }
+  set_mode [lindex $signoff_modes 0]
 }
 
 proc save_stage {name} {

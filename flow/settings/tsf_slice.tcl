@@ -58,8 +58,10 @@ set cts_max_skew 30
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # REPAIR
-# Hold is repaired in the shift mode too, whose ports may see data at once.
-set extra_modes {shift}
+# From the tree on, setup and hold are repaired in sign-off's modes, where
+# the test controls are held and never timed as data; the shift mode's ports
+# may see data at once.
+set signoff_modes {func shift}
 # Base margins only: a tenth of the 90 ps limit kept in hand, a few ps of
 # setup and hold slack.
 set repair_slew_margin 10
@@ -67,6 +69,9 @@ set repair_cap_margin 10
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
+# The slice meets timing from placement on: setup repair touches only the
+# cells of failing paths.
+set setup_repair_options {-few_cells -skip_cell_moves}
 
 # ROUTING
 # At the stock 0.25 on every layer, global routing was short of horizontal

@@ -55,16 +55,24 @@ set cts_max_skew 30
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # REPAIR
-# Hold is repaired in the shift mode too, whose ports may see data at once.
-set extra_modes {shift}
+# From the tree on, setup and hold are repaired in sign-off's modes, where
+# the test controls are held and never timed as data; the shift mode's ports
+# may see data at once.
+set signoff_modes {func shift}
 set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
+# The top leaves placement with misses on wide selects, so setup repair may
+# rebuild and buffer logic, though it moves no cell.
+set setup_repair_options {-skip_cell_moves}
 
 # ROUTING
-set route_adjustments {M2 0.3 M3 0.25 M4-M7 0.1}
+# The first route was short of M2 tracks across the spine west of slices 1
+# and 2, where the buses of all four slices pass; cutting the upper layers
+# further did not help, keeping more of M2 did.
+set route_adjustments {M2 0.15 M3 0.2 M4-M7 0.1}
 set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05
