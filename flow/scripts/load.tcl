@@ -401,14 +401,22 @@ proc report_utilization {} {
 }
 
 # Earliest and latest register clock arrival of each clock at each corner
+# With hardened blocks, the same again with each block's own tree added at
+# its clock pin, which is the skew across the hierarchy.
 proc report_clock_insertion {} {
+  global block_masters
+  set views {{} {}}
+  if {[llength $block_masters] > 0} {
+    lappend views -include_internal_latency { with the blocks' trees}
+  }
   foreach corner [lsearch -all -inline -not [lmap scene [sta::scenes] {$scene name}] *_*] {
     foreach clock [all_clocks] {
-      with_output_to_variable text {report_clock_latency -clock $clock -scenes $corner -digits 1}
-      if {[regexp {rise -> rise\s+min\s+max.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {
-        puts [format "clock %s at %s: insertion %.1f to %.1f ps, skew %.1f ps" [get_name $clock] $corner $early $late $skew]
-      } else {
-        error "no clock latency report for [get_name $clock] at $corner"
+      foreach {option label} $views {
+        with_output_to_variable text {report_clock_latency -clock $clock -scenes $corner -digits 1 {*}$option}
+        if {![regexp {rise -> rise\s+min\s+max.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\s*\n\s*([-\d.]+)\s+skew} $text -> early late skew]} {
+          error "no clock latency report for [get_name $clock] at $corner"
+        }
+        puts [format "clock %s at %s%s: insertion %.1f to %.1f ps, skew %.1f ps" [get_name $clock] $corner $label $early $late $skew]
       }
     }
   }

@@ -58,6 +58,7 @@ if missing:
 # Only the top and what it places go out, not the rest of the kit's cells.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(arguments.out, save)
 print(f"gds: {arguments.out} with {len(placed)} cell masters, black boxes {' '.join(arguments.black_box) or 'none'}")
