@@ -1085,7 +1085,8 @@ module tsf_tb;
       send_packet(block, valid ? block : block + 1);
       drain($sformatf("sweep %0d block", k));
     end
-    $display("FIGURE ring_reset_sweep_commits %0d of %0d", performed, iterations);
+    $display("FIGURE ring_reset_sweep_commits %0d", performed);
+    $display("FIGURE ring_reset_sweep_tries %0d", iterations);
   endtask
 
   // Core reset swept across a core-register write on the ring.
