@@ -247,7 +247,33 @@ def make_backpressure():
         packet = workload_packet(run, entries[choice], predicate, bases[choice], probability, points=(60, 300),
                                  bpp=(20, 64))
         run.add_block(packet, entries[choice])
+
+    # STALLED OUTPUT ACROSS THE LAST MARKERS
+    # Eight short blocks, one per lane, each with three rows and its marker, fill every slice's eight row credits.
+    first = len(run.blocks)
+    for _ in range(8):
+        run.add_block(counted_packet(run, entries[0], bases[0], 12, 3), entries[0])
+    second = len(run.blocks)
+    for _ in range(8):
+        while True:
+            packet = workload_packet(run, entries[1], m.PRED_ABOVE, bases[1], 0.6, points=(60, 100), bpp=(16, 64))
+            if len(m.evaluate_packet(packet, run.queries[entries[1]])["rows"]) > 16:
+                break
+        run.add_block(packet, entries[1])
+    run.params = [first, second, len(run.blocks)]
     return run
+
+
+def counted_packet(run, query, base, count, passing):
+    """A block on an above predicate with exactly the given number of passing points."""
+    rng = run.rng
+    times, values, _ = workload_points(rng, count, base, m.PRED_ABOVE, 0.0, 0.2)
+    for index in rng.sample(range(count), passing):
+        values[index] |= 1 << 39
+    packet = m.build_packet(rng.getrandbits(32), query, m.PRED_ABOVE, times, values, run.padding)
+    m.check_round_trip(times, values, packet)
+    assert len(m.evaluate_packet(packet, run.queries[query])["rows"]) == passing
+    return packet
 
 
 def code_block(run, entry, predicate, times, values, ts_codes=None, value_codes=None):
@@ -515,6 +541,25 @@ def make_query():
         mixed = [f64(rng.choice([3.0, 3.25, 3.5, 3.26, -1.0, 3.2, 4.0, 3.1])) for _ in short_times]
         packet = m.build_packet(0x60 + entry, entry, predicate, short_times, mixed, run.padding)
         run.add_block(packet, entry)
+
+    # ENTRY WRITTEN BY A BURST OF STAGING WORDS
+    # Each bound has a point on it and one just outside, so a stale word in any bound changes the rows.
+    value_low = 0x400 << 52 | rng.getrandbits(52)
+    value_high = 0x401 << 52 | rng.getrandbits(52)
+    time_low = rng.getrandbits(62) | 1 << 62
+    time_high = time_low + 1000
+    entry = (value_low, value_high, time_low, time_high)
+    assert all(new != old for new, old in zip(m.entry_words(entry), m.entry_words(run.queries[63])))
+    run.set_query(40, entry, initial=False)
+    middle = f64(4.0)
+    times = [time_low - 1, time_low, time_low + 300, time_low + 301, time_low + 302, time_low + 303,
+             time_high, time_high + 1]
+    values = [middle, middle, value_low - 1, value_low, value_high, value_high + 1, middle, middle]
+    packet = m.build_packet(0x70, 40, m.PRED_RANGE, times, values, run.padding)
+    m.check_round_trip(times, values, packet)
+    burst = run.add_block(packet, 40)
+    assert len(run.blocks[burst]["result"]["rows"]) == 4
+    run.params = [burst]
     return run
 
 

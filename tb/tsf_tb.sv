@@ -17,6 +17,8 @@ module tsf_tb;
   localparam int RING_TIMEOUT = 400;     // ring_clk cycles
   localparam int DRAIN_TIMEOUT = 40000;  // clk cycles without a trailer
   localparam int ERROR_LIMIT = 30;
+  localparam int STALL_CYCLES = 200;     // long enough for eight short blocks to send their markers
+  localparam int GATE_IDLE = 200;        // well beyond the slice gate's hold after its last credit
 
   // TOP REGISTERS
   localparam logic [11:0] R_ID = 12'h000;
@@ -207,7 +209,7 @@ module tsf_tb;
   int          drive_expect = 0;
   bit          stop_input = 1'b0;
   int          input_gap_percent = 0;
-  int          ready_mode = 0;        // 0 high, 1 random long gaps
+  int          ready_mode = 0;        // 0 high, 1 random long gaps, 2 low
   int          ready_count = 0;
 
   task automatic clear_scoreboard();
@@ -428,6 +430,8 @@ module tsf_tb;
   always @(negedge clk) begin
     if (ready_mode == 0) begin
       m_axis_tready = 1'b1;
+    end else if (ready_mode == 2) begin
+      m_axis_tready = 1'b0;
     end else if (ready_count > 0) begin
       ready_count--;
     end else begin
@@ -594,6 +598,45 @@ module tsf_tb;
     else if (ring_got_ack !== 1'b1 || ring_got_write !== 1'b1 || ring_got_addr !== {4'h0, register} || ring_got_data !== data)
       fail($sformatf("ring write hop %0d register %03h data %08h returned ack %0d write %0d addr %04h data %08h",
                      hop, register, data, ring_got_ack, ring_got_write, ring_got_addr, ring_got_data));
+  endtask
+
+  // Eight staging writes and a commit, each presented in the ring cycle after the previous one returned.
+  task automatic ring_burst_query(input int entry);
+    logic [11:0] register;
+    logic [31:0] data;
+    int waited;
+    int cycles;
+
+    @(negedge ring_clk);
+    cycles = 0;
+    for (int packet = 0; packet < 9; packet++) begin
+      register = (packet < 8) ? R_STAGE + 12'(packet) : R_COMMIT;
+      data = (packet < 8) ? query_mem[entry][32 * packet +: 32] : {23'd0, 1'b1, 2'd0, 6'(entry)};
+      ring_in_valid = 1'b1;
+      ring_in_write = 1'b1;
+      ring_in_ack = 1'b0;
+      ring_in_addr = {4'd0, register};
+      ring_in_data = data;
+      ring_got = 1'b0;
+      ring_waiting = 1'b1;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = $urandom;
+      ring_in_addr = 16'($urandom);
+      waited = 1;
+      while (!ring_got && ring_waiting && waited < RING_TIMEOUT) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      ring_waiting = 1'b0;
+      cycles += waited;
+      if (!ring_got)
+        fail($sformatf("burst packet %0d (register %03h) did not return", packet, register));
+      else if (ring_got_ack !== 1'b1 || ring_got_write !== 1'b1 || ring_got_addr !== {4'h0, register} || ring_got_data !== data)
+        fail($sformatf("burst packet %0d (register %03h data %08h) returned ack %0d write %0d addr %04h data %08h",
+                       packet, register, data, ring_got_ack, ring_got_write, ring_got_addr, ring_got_data));
+    end
+    $display("INFO ring burst of nine packets in %0d ring cycles", cycles);
   endtask
 
   task automatic stage_query(input int index);
@@ -774,13 +817,53 @@ module tsf_tb;
   endtask
 
   task automatic run_backpressure();
+    int stalled;
+    int after;
+    int finish;
+    int trailers_before;
+
+    stalled = int'(info[5]);
+    after = int'(info[6]);
+    finish = int'(info[7]);
     ready_mode = 1;
     input_gap_percent = 20;
     write_initial_queries();
-    send_range(0, int'(info[1]) - 1);
+    send_range(0, stalled - 1);
     drain("backpressure");
     ready_mode = 0;
     input_gap_percent = 0;
+
+    // output stalled while the slices send their last rows and markers
+    repeat (GATE_IDLE) @(negedge clk);
+    ready_mode = 2;
+    trailers_before = trailers_out;
+    send_range(stalled, after - 1);
+    repeat (STALL_CYCLES + GATE_IDLE) @(negedge clk);
+    if (trailers_out != trailers_before)
+      fail("a trailer left while m_axis_tready was low");
+    ready_mode = 0;
+    drain("blocks held behind the stalled output");
+    check_slices_used(stalled, after, 2, "stalled output");
+
+    // every lane again once the gates have closed
+    repeat (GATE_IDLE) @(negedge clk);
+    send_range(after, finish - 1);
+    drain("blocks after the stalled output");
+    check_slices_used(after, finish, 1, "blocks after the stalled output");
+  endtask
+
+  // A slice with fewer blocks than asked for did not have the case exercised.
+  task automatic check_slices_used(input int first, input int last, input int least, input string what);
+    int blocks [SLICES];
+
+    for (int slice = 0; slice < SLICES; slice++)
+      blocks[slice] = 0;
+    for (int block = first; block < last; block++)
+      if (block_lane[block] >= 0)
+        blocks[block_lane[block] / LANES]++;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (blocks[slice] < least)
+        fail($sformatf("%s: slice %0d took %0d blocks, the case needs %0d", what, slice, blocks[slice], least));
   endtask
 
   task automatic run_query();
@@ -828,11 +911,19 @@ module tsf_tb;
     ring_expect(0, R_VALID_LO, 32'h8000_0021, "QUERY_VALID_LO");
     ring_expect(0, R_VALID_HI, 32'h8000_0001, "QUERY_VALID_HI");
     ring_expect(0, R_COMMIT, 32'h0, "QUERY_COMMIT");
-    send_range(5, int'(info[1]) - 1);
+    send_range(5, int'(info[5]) - 1);
     drain("edge entries");
     ring_read(0, R_STATUS, data);
     if (data[16:8] != 9'd0)
       fail($sformatf("STATUS open blocks %0d after draining", data[16:8]));
+
+    // staging words and commit back to back, then a block on the entry
+    ring_burst_query(40);
+    ring_expect(0, R_VALID_HI, 32'h8000_0101, "QUERY_VALID_HI after the burst");
+    for (int word = 0; word < 8; word++)
+      ring_expect(0, R_STAGE + 12'(word), query_mem[40][32 * word +: 32], $sformatf("QUERY_STAGE%0d after the burst", word));
+    send_range(int'(info[5]), int'(info[5]));
+    drain("block on the entry written by the burst");
   endtask
 
   task automatic run_ring();
