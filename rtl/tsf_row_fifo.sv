@@ -213,15 +213,28 @@ module tsf_row_fifo
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      data_lane <= read_lane;
       data_end <= read_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      row_lane <= data_lane;
       row_data <= read_data;
+    end
+  end
+
+  // The lane number is a control output, so it is known from reset on.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      data_lane <= '0;
+      row_lane <= '0;
+    end else begin
+      if (read_enable) begin
+        data_lane <= read_lane;
+      end
+      if (data_valid) begin
+        row_lane <= data_lane;
+      end
     end
   end
 

@@ -204,14 +204,15 @@ module tsf_slice
     if (!reset_n) begin
       row_valid <= 1'b0;
       row_end <= 1'b0;
+      row_lane <= '0;
     end else begin
       row_valid <= fifo_row_valid;
       row_end <= fifo_row_end;
+      row_lane <= fifo_row_lane;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_lane <= fifo_row_lane;
     row_data <= fifo_row_data;
   end
 
