@@ -53,6 +53,8 @@ module tsf_merger
   // Output beat: trailer flag and tag, then per slot its use, trailer flag and lane, then the data
   localparam int SLOT_USER_BITS = 5;
   localparam int BEAT_WIDTH = 1 + TAG_BITS + SLOTS + SLOTS * SLOT_USER_BITS + SLOTS * ROW_BITS;
+  localparam int SLOT_FIELDS_LSB = SLOTS * ROW_BITS;
+  localparam int SLOT_FIELDS_BITS = SLOTS * (SLOT_USER_BITS + 1);
 
   logic [SLICES-1:0][POINTER_BITS-1:0]          write_pointer;
   logic [SLICES-1:0][POINTER_BITS-1:0]          read_pointer;
@@ -87,6 +89,8 @@ module tsf_merger
   logic [BEAT_WIDTH-1:0]                        pack_beat;
   logic                                         out_valid;
   logic                                         out_load;
+  logic                                         out_enable;
+  logic [SLOT_FIELDS_BITS-1:0]                  out_slots;
   logic                                         out_clk;
   logic [BEAT_WIDTH-1:0]                        out_beat;
   logic                                         skid_valid;
@@ -456,15 +460,26 @@ module tsf_merger
     end
   end
 
+  assign out_enable = out_load && (skid_valid || fire);
+
   tsf_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load && (skid_valid || fire)),
+    .enable      (out_enable),
     .test_enable (test_mode),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     out_beat <= skid_valid ? skid_beat : pack_beat;
+  end
+
+  // Slot use and user bits drive tkeep and tuser, so they sit on the free clock with a reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_slots <= '0;
+    end else if (out_enable) begin
+      out_slots <= skid_valid ? skid_beat[SLOT_FIELDS_LSB +: SLOT_FIELDS_BITS] : pack_beat[SLOT_FIELDS_LSB +: SLOT_FIELDS_BITS];
+    end
   end
 
   tsf_clock_gate u_skid_gate (
@@ -490,8 +505,8 @@ module tsf_merger
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [SLOT_USER_BITS-1:0] user;
 
-    assign user = out_beat[SLOTS * ROW_BITS + slot * SLOT_USER_BITS +: SLOT_USER_BITS];
-    assign m_axis_tkeep[slot * ROW_BITS / 8 +: ROW_BITS / 8] = {(ROW_BITS / 8){out_beat[SLOTS * (ROW_BITS + SLOT_USER_BITS) + slot]}};
+    assign user = out_slots[slot * SLOT_USER_BITS +: SLOT_USER_BITS];
+    assign m_axis_tkeep[slot * ROW_BITS / 8 +: ROW_BITS / 8] = {(ROW_BITS / 8){out_slots[SLOTS * SLOT_USER_BITS + slot]}};
     assign m_axis_tuser[slot * 8 +: 8] = {3'd0, user};
   end
 
