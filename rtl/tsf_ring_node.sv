@@ -59,6 +59,8 @@ module tsf_ring_node (
   logic        pending;
   logic        acknowledge;
   logic        core_start;
+  logic        ring_reset_core_n;
+  logic        crossing_reset_n;
   logic [31:0] read_hold;
 
   // POST-RESET WINDOW
@@ -214,10 +216,21 @@ module tsf_ring_node (
     .q   (request_core)
   );
 
+  // The ring reset also clears this half, and no request starts while it lasts.
+  // A ring stop can leave its ring reset after the core reset has ended, and
+  // until then its request is undefined, so a start taken from it could stay
+  // pending with no ring side to finish it.
+  tsf_sync u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_reset_n),
+    .q   (ring_reset_core_n)
+  );
+
+  assign crossing_reset_n = reset_n && ring_reset_core_n;
   assign core_start = request_core && !pending && !acknowledge;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!crossing_reset_n) begin
       core_valid <= 1'b0;
       pending <= 1'b0;
       acknowledge <= 1'b0;
@@ -247,6 +260,6 @@ module tsf_ring_node (
   assign core_write_data = held_data;
 
   // CHECKS
-  done_while_pending: assert property (@(posedge clk) disable iff (!reset_n) core_done |-> pending);
+  done_while_pending: assert property (@(posedge clk) disable iff (!crossing_reset_n) core_done |-> pending);
 
 endmodule
