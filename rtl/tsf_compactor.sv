@@ -38,10 +38,11 @@ module tsf_compactor
     logic                    stored;
     logic                    push;
     logic                    pop;
+    logic [ROW_BITS:0]       head;
 
     assign stored = level != '0;
     assign candidate_valid[lane] = stored || lane_row_valid[lane];
-    assign candidate[lane] = stored ? entries[read_pointer] : {lane_row_end[lane], lane_row_data[lane]};
+    assign candidate[lane] = stored ? head : {lane_row_end[lane], lane_row_data[lane]};
     assign push = lane_row_valid[lane] && !(grant[lane] && !stored);
     assign pop = grant[lane] && stored;
     assign level_next = level + LEVEL_BITS'(push) - LEVEL_BITS'(pop);
@@ -63,6 +64,16 @@ module tsf_compactor
       end
 
       assign entries[entry] = entry_row;
+    end
+
+    // The pointer's width also names entries past the queue's end, so the head is chosen by compare and not by index.
+    always_comb begin
+      head = '0;
+      for (int entry = 0; entry < ROW_QUEUE_DEPTH; entry++) begin
+        if (read_pointer == POINTER_BITS'(entry)) begin
+          head = entries[entry];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -89,16 +100,17 @@ module tsf_compactor
   // ROUND ROBIN
   assign ready = candidate_valid & fifo_room;
 
+  // Every index is a constant, so no read can pass the end of ready.
   always_comb begin
-    int index;
     logic found;
     grant = '0;
     found = 1'b0;
     for (int offset = 1; offset <= LANES; offset++) begin
-      index = (int'(last_lane) + offset) % LANES;
-      if (!found && ready[index]) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!found && last_lane == LANE_BITS'((lane + LANES - offset) % LANES) && ready[lane]) begin
+          grant[lane] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
   end

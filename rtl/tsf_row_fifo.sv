@@ -118,16 +118,17 @@ module tsf_row_fifo
   // A credit returned this cycle can be spent at once.
   assign credit_available = credits != '0 || credit_return;
 
+  // Every index is a constant, so no read can pass the end of filled.
   always_comb begin
-    int index;
     logic found;
     grant = '0;
     found = 1'b0;
     for (int offset = 1; offset <= LANES; offset++) begin
-      index = (int'(last_lane) + offset) % LANES;
-      if (!found && credit_available && filled[index]) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!found && last_lane == LANE_BITS'((lane + LANES - offset) % LANES) && credit_available && filled[lane]) begin
+          grant[lane] = 1'b1;
+          found = 1'b1;
+        end
       end
     end
   end
