@@ -260,7 +260,13 @@ def make_backpressure():
             if len(m.evaluate_packet(packet, run.queries[entries[1]])["rows"]) > 16:
                 break
         run.add_block(packet, entries[1])
-    run.params = [first, second, len(run.blocks)]
+
+    # STALLED OUTPUT WITH EVERY ROW FIFO FULL
+    third = len(run.blocks)
+    for _ in range(8):
+        packet = workload_packet(run, entries[0], m.PRED_ALL, bases[0], points=(200, 300), bpp=(16, 64))
+        run.add_block(packet, entries[0])
+    run.params = [first, second, third, len(run.blocks)]
     return run
 
 

@@ -18,6 +18,7 @@ module tsf_tb;
   localparam int DRAIN_TIMEOUT = 40000;  // clk cycles without a trailer
   localparam int ERROR_LIMIT = 30;
   localparam int STALL_CYCLES = 200;     // long enough for eight short blocks to send their markers
+  localparam int FULL_CYCLES = 600;      // more than a lane takes to fill its queue and FIFO share at a point a cycle
   localparam int GATE_IDLE = 200;        // well beyond the slice gate's hold after its last credit
 
   // TOP REGISTERS
@@ -819,12 +820,14 @@ module tsf_tb;
   task automatic run_backpressure();
     int stalled;
     int after;
+    int full;
     int finish;
     int trailers_before;
 
     stalled = int'(info[5]);
     after = int'(info[6]);
-    finish = int'(info[7]);
+    full = int'(info[7]);
+    finish = int'(info[8]);
     ready_mode = 1;
     input_gap_percent = 20;
     write_initial_queries();
@@ -847,9 +850,20 @@ module tsf_tb;
 
     // every lane again once the gates have closed
     repeat (GATE_IDLE) @(negedge clk);
-    send_range(after, finish - 1);
+    send_range(after, full - 1);
     drain("blocks after the stalled output");
-    check_slices_used(after, finish, 1, "blocks after the stalled output");
+    check_slices_used(after, full, 1, "blocks after the stalled output");
+
+    // output stalled until every lane's row FIFO is full and its lane stopped
+    ready_mode = 2;
+    trailers_before = trailers_out;
+    send_range(full, finish - 1);
+    repeat (FULL_CYCLES) @(negedge clk);
+    if (trailers_out != trailers_before)
+      fail("a trailer left while m_axis_tready was low");
+    ready_mode = 0;
+    drain("blocks behind full row FIFOs");
+    check_slices_used(full, finish, 2, "full row FIFOs");
   endtask
 
   // A slice with fewer blocks than asked for did not have the case exercised.
