@@ -415,18 +415,25 @@ module tsf_merger
   assign fire = !skid_valid && eligible != '0;
   assign take = fire ? eligible : '0;
 
+  // Each slot compares the slot number of every slice, so no field is written at a variable position.
   always_comb begin
-    logic [SLOT_BITS-1:0] slot;
-    pack_beat = '0;
-    slot = '0;
+    logic [SLICES-1:0][SLOT_BITS-1:0] position;
+    logic [SLOT_BITS-1:0] used;
+    used = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (eligible[slice]) begin
-        pack_beat[int'(slot) * ROW_BITS +: ROW_BITS] = head_data[slice];
-        pack_beat[SLOTS * ROW_BITS + int'(slot) * SLOT_USER_BITS +: SLOT_USER_BITS] =
-          {4'(NUMBER_BITS'(slice * LANES) + NUMBER_BITS'(head_lane[slice])), head_trailer[slice]};
-        pack_beat[SLOTS * (ROW_BITS + SLOT_USER_BITS) + int'(slot)] = 1'b1;
+      position[slice] = used;
+      used = used + SLOT_BITS'(eligible[slice]);
+    end
+    pack_beat = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (eligible[slice] && position[slice] == SLOT_BITS'(slot)) begin
+          pack_beat[slot * ROW_BITS +: ROW_BITS] = head_data[slice];
+          pack_beat[SLOTS * ROW_BITS + slot * SLOT_USER_BITS +: SLOT_USER_BITS] =
+            {4'(NUMBER_BITS'(slice * LANES) + NUMBER_BITS'(head_lane[slice])), head_trailer[slice]};
+          pack_beat[SLOTS * (ROW_BITS + SLOT_USER_BITS) + slot] = 1'b1;
+        end
       end
-      slot = slot + SLOT_BITS'(eligible[slice]);
     end
     pack_beat[BEAT_WIDTH - 1] = trailer_found;
     pack_beat[BEAT_WIDTH - 2 -: TAG_BITS] = head_data[trailer_slice][T_TAG_LSB +: TAG_BITS];
