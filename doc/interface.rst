@@ -398,8 +398,10 @@ Resets
 
 Both resets are active low and taken by a two-flop synchronizer at the top.
 Inside, both are synchronous. The synchronized ring reset is also taken into
-the ``clk`` domain by a second synchronizer, which only holds the slice clock
-gates on.
+the ``clk`` domain, at the top to hold the slice clock gates on, and at each
+ring stop to clear the core half of that stop's crossing. Until both resets
+have been applied once after power-up, the state of the block is undefined,
+and a stop may start one crossing from its power-up state.
 
 .. list-table::
    :header-rows: 1
