@@ -33,7 +33,8 @@ if {$moved > 0} {
 # touch the tree. The memories stay on the tree: hung on the nearest register
 # leaf after it, they were clocked later and needed twice the hold buffers.
 set_max_transition $cts_max_slew -clock_path [all_clocks]
-clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -buf_list $cts_buffers
+set rules [expr {[info exists cts_wide_nets] ? [list -apply_ndr $cts_wide_nets] : {}}]
+clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -buf_list $cts_buffers {*}$rules
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read

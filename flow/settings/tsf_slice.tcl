@@ -77,9 +77,9 @@ set setup_repair_options {-few_cells -skip_cell_moves}
 # At the stock 0.25 on every layer, global routing was short of horizontal
 # tracks over the east register file and at lane 1's stream buffer pins, where
 # hold buffers crowd the macro inputs, and short of vertical tracks where
-# lane 1's two buffers meet. The upper layers keep more of their tracks, M3 a
-# little more, M2 its cut for pin access.
-set route_adjustments {M2 0.3 M3 0.15 M4-M6 0.1}
+# lane 1's two buffers meet. The upper layers keep more of their tracks, the
+# vertical M3 and M5 most, M2 its cut for pin access.
+set route_adjustments {M2 0.3 M3 0.1 M4 0.1 M5 0.05 M6 0.1}
 set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05

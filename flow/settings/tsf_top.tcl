@@ -52,6 +52,10 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # that much earlier.
 set cts_max_slew 50
 set cts_max_skew 30
+# Only the root nets get double spacing. With the upper half of the tree on
+# wide rules, the gated trunks along the spine's edges took the last tracks
+# there.
+set cts_wide_nets root_only
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # REPAIR
