@@ -59,11 +59,14 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 
 # CI
 # The slice is laid out through detailed placement and its last netlist is
-# proved against the RTL. Each level's sources and bench are judged, and its
+# proved against the RTL. Each level's sources, bench, coverage and mutants are
+# judged, with the four-state reset check on the RTL, the floorplan and scan
+# shift checks on the placed slice and each check's bad cases, and its
 # constraints at the earliest database it has: the placed slice, the
 # synthesized top (with the slice as its RTL, since it has no views yet).
 CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
-CI_STEPS = tool-versions $(addprefix ci-bench-,$(LEVELS)) ci-place ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
+CI_STEPS = tool-versions $(addprefix ci-bench-,$(LEVELS)) check-four-state-rtl test-four-state \
+  ci-place test-check-floorplan test-scan-shift ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
 
 .PHONY: ci ci-eq-tsf_slice $(addprefix ci-bench-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 ci:
@@ -76,7 +79,7 @@ ci:
 	test $$failed -eq 0
 
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-ci/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff-ci/$*
 
 ci-eq-tsf_slice: $(CI_PLACED_tsf_slice).def
 	$(MAKE) --no-print-directory eq-tsf_slice EQ_NETLIST_tsf_slice=$(CI_PLACED_tsf_slice).v
