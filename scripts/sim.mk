@@ -23,7 +23,7 @@ scan_shift = SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py $(scan_levels_$(1)) --
 
 four_state = SIM="$(SIM)" $(PYTHON) scripts/four_state.py --case $(FOUR_STATE_CASE) --work $(1) $(2)
 
-.PHONY: check-scan-shift test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist test-four-state
+.PHONY: check-scan-shift check-scan-shift-tsf_slice test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist test-four-state
 
 $(SIM_CELLS): scripts/sim_cells.py
 	$(PYTHON) scripts/sim_cells.py $@
@@ -35,6 +35,10 @@ scan_inputs = $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(foreach level,$(LEVELS),
 check-scan-shift: $(SIM_CELLS) $$(scan_inputs)
 	$(call scan_shift,tsf_slice,$(SIMCHECKS_DIR)/scan_tsf_slice)
 	$(call scan_shift,tsf_top,$(SIMCHECKS_DIR)/scan_tsf_top)
+
+# CI has the placed slice alone.
+check-scan-shift-tsf_slice: $(SIM_CELLS) $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(call stage_def,tsf_slice,$(SCAN_STAGE)))
+	$(call scan_shift,tsf_slice,$(SIMCHECKS_DIR)/scan_tsf_slice)
 
 check-four-state: check-four-state-rtl check-four-state-netlist
 
