@@ -66,7 +66,7 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 # synthesized top (with the slice as its RTL, since it has no views yet).
 CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
 CI_STEPS = tool-versions $(addprefix ci-bench-,$(LEVELS)) check-four-state-rtl test-four-state \
-  ci-place test-check-floorplan test-scan-shift ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
+  ci-place test-check-floorplan check-scan-shift-tsf_slice test-scan-shift ci-eq-tsf_slice $(addprefix ci-early-,$(LEVELS))
 
 .PHONY: ci ci-eq-tsf_slice $(addprefix ci-bench-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 ci:
