@@ -36,9 +36,17 @@ stage_def = $(BUILD_DIR)/$(1)/$(2)/$(2).def
 common_inputs = flow/scripts/load.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
 
 # The top reads the routed slice as a hardened block, by its abstract and its
-# timing views, SS until the tree and SS with FF after it.
-block_views_tsf_top = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib \
-  $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ff.lib
+# timing views, SS until the tree and SS with FF after it. The top's stages
+# follow the views' content alone, so a top run never rebuilds the slice:
+# make the slice and its views first (make route does both in turn).
+VIEW_SUMS := $(SUMS)/views
+block_views_tsf_top = $(addprefix $(VIEW_SUMS)/,tsf_slice.lef.md5 tsf_slice_ss.lib.md5 tsf_slice_ff.lib.md5)
+
+$(VIEW_SUMS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@test -f $(BUILD_DIR)/tsf_slice/abstract/$* || (echo "no slice view $*: run make abstract"; exit 1)
+	@md5sum $(BUILD_DIR)/tsf_slice/abstract/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 block_env_tsf_top = BLOCK_LEF=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef BLOCK_LIB=$(BUILD_DIR)/tsf_slice/abstract/tsf_slice_ss.lib
 
 # run LEVEL, STAGE, SCRIPT, INPUT
@@ -119,7 +127,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 place: tsf_slice-6_detail_place tsf_top-6_detail_place
 
 # The slice is routed and its views written before the top's floorplan reads them.
-route: tsf_slice-layout abstract tsf_top-layout
+route: tsf_slice-layout abstract
+	$(MAKE) tsf_top-layout
 
 # CI runs the slice through global placement and stitching, and holds it to
 # the floorplan and scan targets.

@@ -50,8 +50,9 @@ report_worst_slack -min -digits 1
 # REPAIR
 # The base margins: transition to 90 ps with some margin kept, setup at SS
 # and hold at both corners with a few ps in hand. Setup repair moves no
-# cells, so the tree stays as built.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# cells, so the tree stays as built. The test controls are constant in both
+# modes, and their nets are repaired all the same, since their slew counts.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -skip_cell_moves
 

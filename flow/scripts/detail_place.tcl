@@ -32,9 +32,11 @@ puts "port buffers: $port_buffers added"
 
 # REPAIR
 # The scan enable reaches every flop; repair builds its buffer tree together
-# with the slew and load fixes of the functional nets.
+# with the slew and load fixes of the functional nets. This is the last repair
+# that sees the test controls' nets, which the later stages time as constants,
+# so it keeps the same margin as those.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 puts "scan enable: [llength [get_pins -of_objects $scan_enable -filter direction==input]] loads on the port net"
 

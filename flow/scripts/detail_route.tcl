@@ -48,7 +48,7 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 set_extraction_rules_file $platform/rcx_patterns.rules
 set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
+  -design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports] \
   -extract_args $extraction_options
 foreach cover $covers {
   odb::dbObstruction_destroy $cover

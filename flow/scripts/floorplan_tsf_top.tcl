@@ -73,7 +73,23 @@ set_routing_layers -signal $routing_layers
 set spine [expr {($y0 + $y1) / 2.0}]
 place_pin_row [port_names s_axis_*] $pin_layer_west west $spine $pin_pitch
 place_pin_row [port_names m_axis_*] $pin_layer_east east $spine $pin_pitch
-set south [port_names {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in* scan_out*}]
+set south [port_names {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in*}]
 place_pin_row $south $pin_layer_south south [expr {$x0 + $end_width / 2.0}] $pin_pitch
+
+# Every chain ends in the last slice of the ring. Its scan outputs face the
+# spine, so the top's scan outputs go on the south edge right under them: from
+# the dispatcher's end of the edge, that wire cost the slowest chain its setup
+# slack in function.
+set last_slice ""
+foreach inst [insts_of tsf_slice] {
+  regexp $slice_pattern [$inst getName] -> index
+  if {$last_slice eq "" || $index > $last_index} {
+    set last_slice $inst
+    set last_index $index
+  }
+}
+set pin_box [[$last_slice findITerm {scan_out[0]}] getBBox]
+set scan_out_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+place_pin_row [port_names scan_out*] $pin_layer_south south $scan_out_x $pin_pitch
 
 save_stage 1_floorplan

@@ -73,11 +73,11 @@ set hold_buffer_percent 10
 set setup_repair_options {-skip_cell_moves}
 
 # ROUTING
-# The first route was short of M2 tracks in the spine, where the spine banks
-# sit under the buses of all four slices, and the route after repair at the
-# spine's east end. Cutting the upper layers further did not help, keeping
-# more of M2 did.
-set route_adjustments {M2 0.05 M3 0.2 M4-M7 0.1}
+# The spine is the top's busiest routing: the spine banks sit under the buses
+# of all four slices, and the mesh's M8 strap along its middle drops via
+# stacks that take M6 tracks every 10.8 um. The horizontal layers keep nearly
+# all their tracks there.
+set route_adjustments {M2 0.05 M3 0.2 M4-M7 0.05}
 set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05
