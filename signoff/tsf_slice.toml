@@ -87,3 +87,10 @@ what = "unread_input"
 names = ["disp_hdr[36]", "disp_hdr[37]", "disp_hdr[38]", "disp_hdr[39]", "disp_hdr[40]", "disp_hdr[41]", "disp_hdr[42]", "disp_hdr[43]", "disp_hdr[44]", "disp_hdr[45]", "disp_hdr[46]", "disp_hdr[47]"]
 reason = "reserved bits of the dispatch header, which the interface fixes at 0"
 
+# SLICE BENCH
+# The slice alone at its own ports, with its clk free-running, where the top's
+# gating would hide a wrong core_clk_req.
+[[extra_bench]]
+top = "tsf_slice_tb"
+files = ["rtl/tsf_pkg.sv", "rtl/tsf_sync.sv", "rtl/tsf_clock_gate.sv", "rtl/tsf_sram_64x256.sv", "rtl/tsf_rf_128x64.sv", "rtl/tsf_ring_node.sv", "rtl/tsf_bit_window.sv", "rtl/tsf_prefetch.sv", "rtl/tsf_ts_decoder.sv", "rtl/tsf_value_decoder.sv", "rtl/tsf_filter.sv", "rtl/tsf_lane.sv", "rtl/tsf_compactor.sv", "rtl/tsf_row_fifo.sv", "rtl/tsf_slice.sv", "tb/tsf_slice_tb.sv"]
+plusargs = ["+test=mix", "+test=stream", "+test=latency", "+test=full", "+test=ring"]
