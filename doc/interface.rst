@@ -533,6 +533,12 @@ gated clock.
    * - 47:36
      - 0
 
+At the slice's ports, from the cycle in which a block's last dispatch beat is
+on ``disp_*`` to the cycle in which its first row is on ``row_valid`` is at
+most 12 cycles, when its lane was idle at the block's first beat, no other
+block is decoding in the slice, point 0 passes and the slice holds a row
+credit.
+
 A block is dispatched to a lane only while the dispatcher holds a credit for
 it. Each lane starts with two credits, one per stream buffer. The lane returns
 a credit when it has finished with a buffer, no later than the cycle in which

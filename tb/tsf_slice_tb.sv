@@ -197,6 +197,7 @@ module tsf_slice_tb;
   logic [CREDIT_DELAY-1:0] credit_pipe = '0;
   int     pop_percent = 100;
   longint hold_until = -1;
+  localparam int LATENCY_LIMIT = 12;     // slice-port latency of a block on an idle lane
   int     latency_min = 1 << 30;
   int     latency_max = -1;
   int     latency_blocks = 0;
@@ -245,6 +246,9 @@ module tsf_slice_tb;
         latency_min = latency;
       if (latency > latency_max)
         latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("lane %0d block %0d: first row %0d cycles after the last dispatch beat, limit %0d",
+                       lane, block, latency, LATENCY_LIMIT));
     end
 
     lane_blocks[lane]++;

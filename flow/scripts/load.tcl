@@ -107,7 +107,8 @@ proc read_modes {corners} {
   global level signoff_modes
   foreach mode $signoff_modes {
     set_mode $mode
-    read_constraints [file join [file dirname $::env(SDC)] ${level}_$mode.sdc]
+    set file [expr {$mode eq "flow" ? "$level.sdc" : "${level}_$mode.sdc"}]
+    read_constraints [file join [file dirname $::env(SDC)] $file]
     if {$mode eq [lindex $signoff_modes 0]} {
       continue
     }
