@@ -60,8 +60,12 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx
 # REPAIR
 # From the tree on, setup and hold are repaired in sign-off's modes, where
 # the test controls are held and never timed as data; the shift mode's ports
-# may see data at once.
-set signoff_modes {func shift}
+# may see data at once. The flow's own mode rides along: its test controls
+# are free, so repair sees the slew on their nets, which sign-off checks
+# though both its modes hold them constant. In the slice every path of that
+# mode meets setup.
+set signoff_modes {func shift flow}
+
 # Base margins only: a tenth of the 90 ps limit kept in hand, a few ps of
 # setup and hold slack.
 set repair_slew_margin 10
