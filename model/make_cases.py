@@ -266,7 +266,13 @@ def make_backpressure():
     for _ in range(8):
         packet = workload_packet(run, entries[0], m.PRED_ALL, bases[0], points=(200, 300), bpp=(16, 64))
         run.add_block(packet, entries[0])
-    run.params = [first, second, third, len(run.blocks)]
+
+    # EVERY TAG IN USE
+    # More short blocks than there are tags, each with a marker close behind its few rows.
+    fourth = len(run.blocks)
+    for _ in range(300):
+        run.add_block(counted_packet(run, entries[0], bases[0], 6, run.rng.choice([0, 0, 1, 2, 3])), entries[0])
+    run.params = [first, second, third, fourth, len(run.blocks)]
     return run
 
 
@@ -387,7 +393,80 @@ def make_codes():
                 start = rng.getrandbits(64)
                 times = [(start + 3 * index) & MASK64 for index in range(len(values))]
             code_block(run, entry, predicate, times, values)
+
+    # LONG TIMESTAMP STREAMS
+    # Enough blocks that every lane decodes several, each with its value stream behind 16 to 62 timestamp beats.
+    first = len(run.blocks)
+    for index in range(48):
+        ts_beats = 16 + index if index < 47 else 62
+        predicate = m.PRED_ALL if index % 3 else m.PRED_RANGE
+        run.add_block(long_timestamp_packet(run, 0, predicate, ts_beats), 0)
+    run.params = [first, len(run.blocks)]
     return run
+
+
+def long_timestamp_packet(run, entry, predicate, ts_beats):
+    """A block whose timestamps are mostly 12- and 32-bit codes, in a stream of exactly ts_beats beats.
+
+    The value stream takes the beats left in a 64-beat packet, so points stop where either stream is full.
+    """
+    rng = run.rng
+    ts_room = ts_beats * m.BEAT_BITS - 64
+    value_room = (63 - ts_beats) * m.BEAT_BITS - 64
+    repeat_share = 0.9 if value_room < 1500 else 0.2
+    lead = rng.randrange(0, 24)
+    length = rng.randrange(6, 64 - lead if lead < 40 else 24)
+    times = [rng.getrandbits(64)]
+    values = [rng.getrandbits(64)]
+    ts_codes = [None]
+    value_codes = [None]
+    delta = 0
+    while True:
+        pick = rng.random()
+        if pick < 0.5:
+            dod = rng.choice([-1, 1]) * rng.randrange(2048, 1 << 31)
+            code = "1111"
+        elif pick < 0.85:
+            dod = rng.choice([-1, 1]) * rng.randrange(256, 2048)
+            code = "1110"
+        else:
+            dod = rng.randrange(-64, 64)
+            code = "1111" if rng.random() < 0.5 else None
+        ts_cost = m.TS_CODES[code][1] + m.TS_CODES[code][2] if code else m.TS_CODES[m.smallest_ts_code(dod)][1] + \
+            m.TS_CODES[m.smallest_ts_code(dod)][2]
+        if len(value_codes) == 1 or rng.random() < 0.05:
+            new_lead = rng.randrange(0, 32)
+            new_length = rng.randrange(1, 65 - new_lead)
+            value_code = ("new", new_lead, new_length)
+            xor = rng.getrandbits(new_length) << (64 - new_lead - new_length)
+            value_cost = 13 + new_length
+        elif rng.random() < repeat_share:
+            value_code = "repeat"
+            xor = 0
+            value_cost = 1
+        else:
+            value_code = "reuse"
+            xor = rng.getrandbits(length) << (64 - lead - length)
+            value_cost = 2 + length
+        if ts_cost > ts_room or value_cost > value_room or len(times) >= 8191:
+            break
+        if value_code != "repeat" and value_code != "reuse":
+            _, lead, length = value_code
+        ts_room -= ts_cost
+        value_room -= value_cost
+        delta = (delta + dod) & MASK64
+        times.append((times[-1] + delta) & MASK64)
+        ts_codes.append(code)
+        values.append(values[-1] ^ xor)
+        value_codes.append(value_code)
+    ts_stream = m.encode_timestamps(times, ts_codes).beats(run.padding)
+    ts_stream += [run.padding(m.BEAT_BITS) for _ in range(ts_beats - len(ts_stream))]
+    value_stream = m.encode_values(values, value_codes).beats(run.padding)
+    header = m.header_beat(rng.getrandbits(32), entry, predicate, len(times), ts_beats, len(value_stream))
+    packet = [header] + ts_stream + value_stream
+    assert len(ts_stream) == ts_beats and len(packet) <= m.MAX_BEATS
+    m.check_round_trip(times, values, packet)
+    return packet
 
 
 def bits_packet(run, header_fields, ts_writer, value_writer, ts_padding=None, value_padding=None):

@@ -20,6 +20,8 @@ module tsf_tb;
   localparam int STALL_CYCLES = 200;     // long enough for eight short blocks to send their markers
   localparam int FULL_CYCLES = 600;      // more than a lane takes to fill its queue and FIFO share at a point a cycle
   localparam int GATE_IDLE = 200;        // well beyond the slice gate's hold after its last credit
+  localparam int TAG_HOLD = 3000;        // more than 256 short blocks take to enter at a beat a cycle
+  localparam int TAGS = 256;
 
   // TOP REGISTERS
   localparam logic [11:0] R_ID = 12'h000;
@@ -171,12 +173,14 @@ module tsf_tb;
     cycle <= cycle + 1;
 
   // SCOREBOARD STATE
-  bit          tag_open [256];
-  int          tag_block [256];       // expected block
-  longint      tag_serial [256];
-  longint      tag_header_cycle [256];
-  longint      tag_last_cycle [256];
-  bit          tag_complete [256];
+  // Open blocks are kept by tag and generation, because the input may take the
+  // header of a block whose tag is still in use and hold it until the tag is free.
+  bit          tag_open [2 * TAGS];
+  int          tag_block [2 * TAGS];       // expected block
+  longint      tag_serial [2 * TAGS];
+  longint      tag_header_cycle [2 * TAGS];
+  longint      tag_last_cycle [2 * TAGS];
+  bit          tag_complete [2 * TAGS];
   int          issued = 0;            // headers accepted since core reset
   longint      serial = 0;
   int          outstanding = 0;
@@ -210,11 +214,11 @@ module tsf_tb;
   int          drive_expect = 0;
   bit          stop_input = 1'b0;
   int          input_gap_percent = 0;
-  int          ready_mode = 0;        // 0 high, 1 random long gaps, 2 low
+  int          ready_mode = 0;        // 0 high, 1 random long gaps, 2 low, 3 random short gaps
   int          ready_count = 0;
 
   task automatic clear_scoreboard();
-    for (int tag = 0; tag < 256; tag++) begin
+    for (int tag = 0; tag < 2 * TAGS; tag++) begin
       tag_open[tag] = 1'b0;
       tag_complete[tag] = 1'b0;
     end
@@ -250,13 +254,15 @@ module tsf_tb;
     longint latency;
 
     tag = int'(seen[39:32]);
+    if (!tag_open[tag] || (tag_open[tag + TAGS] && tag_serial[tag + TAGS] < tag_serial[tag]))
+      tag += TAGS;
     if (!tag_open[tag]) begin
       fail($sformatf("lane %0d trailer with tag %0d that is not open: %032h", lane, tag, seen));
       return;
     end
     block = tag_block[tag];
     expected = block_trailer(block);
-    expected[39:32] = seen[39:32];
+    expected[39:32] = 8'(tag);
     if (seen !== expected)
       fail($sformatf("lane %0d block %0d tag %0d trailer: expected %032h (status %0d passed %0d) seen %032h (status %0d passed %0d)",
                      lane, block, tag, expected, expected[82:80], expected[76:64], seen, seen[82:80], seen[76:64]));
@@ -345,9 +351,9 @@ module tsf_tb;
       // input handshakes
       if (s_axis_tvalid && s_axis_tready) begin
         if (drive_first) begin
-          tag = issued % 256;
-          if (tag_open[tag])
-            fail($sformatf("header accepted while tag %0d is still open", tag));
+          tag = issued % (2 * TAGS);
+          if (tag_open[tag] || outstanding > TAGS)
+            fail($sformatf("header accepted while tag %0d is in use and another header waits for its tag", tag % TAGS));
           else
             outstanding++;
           tag_open[tag] = 1'b1;
@@ -437,7 +443,10 @@ module tsf_tb;
       ready_count--;
     end else begin
       m_axis_tready = ~m_axis_tready;
-      ready_count = m_axis_tready ? int'($urandom_range(1, 300)) : int'($urandom_range(1, 120));
+      if (ready_mode == 3)
+        ready_count = int'($urandom_range(0, 3));
+      else
+        ready_count = m_axis_tready ? int'($urandom_range(1, 300)) : int'($urandom_range(1, 120));
     end
   end
 
@@ -502,10 +511,10 @@ module tsf_tb;
     end
     if (outstanding > 0) begin
       fail($sformatf("%s: %0d blocks have no trailer after %0d quiet cycles", where, outstanding, DRAIN_TIMEOUT));
-      for (int tag = 0; tag < 256; tag++)
+      for (int tag = 0; tag < 2 * TAGS; tag++)
         if (tag_open[tag])
           $display("BENCH FAIL   open tag %0d block %0d (expected status %0d, %0d rows)",
-                   tag, tag_block[tag], block_mem[tag_block[tag]][82:80], block_passed(tag_block[tag]));
+                   tag % TAGS, tag_block[tag], block_mem[tag_block[tag]][82:80], block_passed(tag_block[tag]));
     end
     repeat (8) @(posedge clk);
     for (int lane = 0; lane < GLOBAL_LANES; lane++)
@@ -810,6 +819,11 @@ module tsf_tb;
     drain(test);
   endtask
 
+  task automatic run_codes();
+    run_sequence();
+    check_lanes_used(int'(info[5]), int'(info[6]), 2, "long timestamp streams");
+  endtask
+
   task automatic run_pass_all();
     write_initial_queries();
     send_range(0, int'(info[1]) - 1);
@@ -822,12 +836,15 @@ module tsf_tb;
     int after;
     int full;
     int finish;
+    int wrap;
     int trailers_before;
+    int open_most;
 
     stalled = int'(info[5]);
     after = int'(info[6]);
     full = int'(info[7]);
     finish = int'(info[8]);
+    wrap = int'(info[9]);
     ready_mode = 1;
     input_gap_percent = 20;
     write_initial_queries();
@@ -864,6 +881,30 @@ module tsf_tb;
     ready_mode = 0;
     drain("blocks behind full row FIFOs");
     check_slices_used(full, finish, 2, "full row FIFOs");
+
+    // output held while more blocks than tags arrive, then released in short random gaps
+    ready_mode = 2;
+    trailers_before = trailers_out;
+    open_most = 0;
+    fork
+      send_range(finish, wrap - 1);
+      begin
+        for (int held = 0; held < TAG_HOLD; held++) begin
+          @(negedge clk);
+          if (outstanding > open_most)
+            open_most = outstanding;
+        end
+        if (trailers_out != trailers_before)
+          fail("a trailer left while m_axis_tready was low");
+        if (open_most < TAGS)
+          fail($sformatf("only %0d blocks open while the output was held, the case needs every tag in use", open_most));
+        $display("INFO %0d blocks open while the output was held", open_most);
+        ready_mode = 3;
+      end
+    join
+    drain("blocks past every tag");
+    ready_mode = 0;
+    check_slices_used(finish, wrap, 8, "blocks past every tag");
   endtask
 
   // A slice with fewer blocks than asked for did not have the case exercised.
@@ -878,6 +919,20 @@ module tsf_tb;
     for (int slice = 0; slice < SLICES; slice++)
       if (blocks[slice] < least)
         fail($sformatf("%s: slice %0d took %0d blocks, the case needs %0d", what, slice, blocks[slice], least));
+  endtask
+
+  // A lane with fewer blocks than asked for did not decode the case.
+  task automatic check_lanes_used(input int first, input int last, input int least, input string what);
+    int blocks [GLOBAL_LANES];
+
+    for (int lane = 0; lane < GLOBAL_LANES; lane++)
+      blocks[lane] = 0;
+    for (int block = first; block < last; block++)
+      if (block_lane[block] >= 0)
+        blocks[block_lane[block]]++;
+    for (int lane = 0; lane < GLOBAL_LANES; lane++)
+      if (blocks[lane] < least)
+        fail($sformatf("%s: lane %0d took %0d blocks, the case needs %0d", what, lane, blocks[lane], least));
   endtask
 
   task automatic run_query();
@@ -1251,7 +1306,8 @@ module tsf_tb;
     case (test)
       "workload": run_workload();
       "idle": run_idle();
-      "codes", "malformed": run_sequence();
+      "codes": run_codes();
+      "malformed": run_sequence();
       "pass_all": run_pass_all();
       "backpressure": run_backpressure();
       "query": run_query();
