@@ -59,6 +59,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "reset"
+from = ["ring_reset_n"]
+reason = "the slice stop's ring reset, taken into clk by the stop's own two-flop synchronizer to clear the core half of its crossing"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge"]
 reason = "request and acknowledge of the four-phase handshake between the ring and core domains"

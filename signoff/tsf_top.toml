@@ -77,15 +77,20 @@ reason = "each slice's clock request, a ring-domain register in the slice, taken
 
 [[crossing]]
 scheme = "reset"
+from = ["u_spine.top_ring_reset_n"]
+reason = "the top stop's ring reset, taken into clk by the stop's own two-flop synchronizer to clear the core half of its crossing"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_clock_control.u_ring_reset_sync.q"]
 reason = "the synchronized ring reset, taken into the core domain only to hold the slice clock gates open"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_slice[*].u_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in the scan flops and stitches the chains"
+reason = "the layout flow swaps in the scan flops and stitches the chains through the top's segment and lockup latches into each slice; in function a slice's scan input feeds only scan muxes that scan_en holds, so it is held at 0 in both netlists"
 
 # Each chain passes a lockup latch where it leaves the top's clock for a
 # slice's gated clock, so that the next flop takes the bit a half cycle later.
@@ -94,3 +99,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between the top's segment and each slice, inserted by the layout flow"
 
+# The interface fixes tlast at 1 on every beat and the top three user bits of
+# each slot at 0.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast", "m_axis_tuser[5]", "m_axis_tuser[6]", "m_axis_tuser[7]", "m_axis_tuser[13]", "m_axis_tuser[14]", "m_axis_tuser[15]", "m_axis_tuser[21]", "m_axis_tuser[22]", "m_axis_tuser[23]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
+reason = "the interface fixes m_axis_tlast at 1 and bits 7:5 of every slot's user field at 0"
