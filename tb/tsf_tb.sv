@@ -456,6 +456,8 @@ module tsf_tb;
     int first;
     int beats;
     longint taken_before;
+    int trailers_before;
+    longint quiet;
 
     first = block_first(block);
     beats = block_beats(block);
@@ -478,9 +480,20 @@ module tsf_tb;
       drive_block = block;
       drive_expect = expect_block;
       taken_before = accepted_beats;
+      trailers_before = trailers_out;
+      quiet = 0;
       @(negedge clk);
       while (accepted_beats == taken_before) begin
         if (stop_input) begin
+          s_axis_tvalid = 1'b0;
+          return;
+        end
+        quiet = (trailers_out == trailers_before) ? quiet + 1 : 0;
+        trailers_before = trailers_out;
+        // A stalled input with no trailer leaving ends the sending, so the run fails instead of hanging.
+        if (quiet >= DRAIN_TIMEOUT) begin
+          fail($sformatf("block %0d beat %0d not taken in %0d cycles without a trailer", block, beat, DRAIN_TIMEOUT));
+          stop_input = 1'b1;
           s_axis_tvalid = 1'b0;
           return;
         end
