@@ -55,7 +55,7 @@ the stage that gives the figure.
      - top
      - detailed placement
      - -297 (functional)
-     - -10,623
+     - (scan paths mixed in)
      - -
      - -
      - -
@@ -80,6 +80,66 @@ the stage that gives the figure.
      - -
      - -
      - -
+   * - R05 S1 (:doc:`r05_slice_back_end`)
+     - e25ef8b
+     - slice
+     - finish
+     - +66.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 6,436
+   * - R05 S3
+     - 45a9561
+     - slice
+     - whole sign-off, OPEN
+     - +85.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 6,437
+   * - R05 S6
+     - 069a822
+     - slice
+     - finish
+     - +77.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,405
+   * - R06 T1, T2 (:doc:`r06_top_back_end`)
+     - before 45a9561
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 1 to 8 gcells
+     - -
+     - -
+   * - R06 T3
+     - 65aa6e8
+     - top
+     - finish
+     - -5.4
+     - -5.4
+     - +10.7
+     - 0
+     - 0
+     - 7,221
+   * - R06 T4
+     - bf707ca
+     - top
+     - whole sign-off, FAIL
+     - +112
+     - 0
+     - +9.4
+     - 0
+     - 2,952 (grid)
+     - 7,277
 
 The sign-off command keeps its own record of the main figures in
 ``runs/signoff.csv``, written by ``signoff run --record``.
