@@ -1,10 +1,11 @@
 Michigan-TSF design review
 ==========================
 
-The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported the faults they could show. Every fix below is now in the specification or
-the interface note.
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second review of the plan followed during
+the trial netlist. Both worked concrete cases through the plan and reported
+the faults they could show. Every fix below is now in the specification or the
+interface note.
 
 Bench runs are named by their plusargs (``test=workload`` is the run with
 ``+test=workload``). Checks that are not bench runs are the project's own
@@ -139,8 +140,10 @@ Second review
      - The gate stays on until the merger has returned all of the slice's row
        credits, and for 8 cycles after the last, which covers the spine and
        the slice's credit register.
-     - ``test=backpressure``, with the output stalled while a slice sends its
-       last rows and marker, then idle, then a new block to that slice.
+     - ``test=backpressure``, with the output stalled while every slice sends
+       its last rows and markers on all eight row credits, then idle past the
+       gate's hold, then a new block to each lane. The case has not been seen
+       to fail on a gate that closes early.
    * - S2
      - A ring reset alone cannot clear the core half of a gated slice's
        crossing, because nothing turns its clock on.
@@ -158,8 +161,10 @@ Second review
      - The A0 trees at both levels, gate outputs and the nets to the slice
        clock pins included, are built to 65 ps with margin, and clock nets are
        checked against 65 ps before A0 is frozen.
-     - A clock-net slew report in the A0 runs. Not built yet, because the
-       clock tree comes with the first full pass.
+     - Both trees are built to 50 ps in the clock tree stage (R05, R06), and
+       the ECO count check (``make check-eco-count``) lists clock nets between
+       65 and 90 ps apart. It has run on placed databases only, so the routed
+       A0 clock nets are not yet checked against 65 ps by it.
    * - S4
      - The top's IR check has no load for the four slices, so it passes
        without its main current.
@@ -167,7 +172,10 @@ Second review
      - The top's IR analysis draws each slice's own full-load power at its M6
        pins. The sign-off command takes a hardened block's own run's power by
        default, and the top's run must show it.
-     - The top's IR run. Not built yet.
+     - The top's IR run in its whole sign-off (R06 T4). The hardened slice's
+       power comes from its own run by the sign-off command's default; the
+       top's IR figure is still over its limit (3.08%), and the share of the
+       slices in it was not read from the report.
    * - S5
      - The ring has no way to hold off its sender while a crossing is busy,
        so a second packet can overrun a stop.
