@@ -984,6 +984,16 @@ and of the top, one script each.
   10 ps would need the top's whole 3%, so the count decides before A0 is
   closed whether more margin is needed there.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 64f7949, after the first full pass to GDS at
+both levels and the fixes that the four-state check and the sign-off
+command's mutant baseline called for. ``LANES`` stays 2 (the first
+synthesis's count and area are in the run records). From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit message, and the B0 ECO changes no RTL.
+
 Estimates
 ---------
 
