@@ -414,8 +414,8 @@ def long_timestamp_packet(run, entry, predicate, ts_beats):
     ts_room = ts_beats * m.BEAT_BITS - 64
     value_room = (63 - ts_beats) * m.BEAT_BITS - 64
     repeat_share = 0.9 if value_room < 1500 else 0.2
-    lead = rng.randrange(0, 24)
-    length = rng.randrange(6, 64 - lead if lead < 40 else 24)
+    lead = 0
+    length = 64
     times = [rng.getrandbits(64)]
     values = [rng.getrandbits(64)]
     ts_codes = [None]
@@ -432,8 +432,8 @@ def long_timestamp_packet(run, entry, predicate, ts_beats):
         else:
             dod = rng.randrange(-64, 64)
             code = "1111" if rng.random() < 0.5 else None
-        ts_cost = m.TS_CODES[code][1] + m.TS_CODES[code][2] if code else m.TS_CODES[m.smallest_ts_code(dod)][1] + \
-            m.TS_CODES[m.smallest_ts_code(dod)][2]
+        _, prefix_width, field_width = m.TS_CODES[code or m.smallest_ts_code(dod)]
+        ts_cost = prefix_width + field_width
         if len(value_codes) == 1 or rng.random() < 0.05:
             new_lead = rng.randrange(0, 32)
             new_length = rng.randrange(1, 65 - new_lead)
