@@ -155,6 +155,28 @@ proc scan_twin {master} {
   return [list $twin [expr {$negated eq ""}] $flavour]
 }
 
+# The grid's generated vias fill the whole crossing on their lower layer, so
+# a single cut on a memory's 96 nm M4 supply pin still gets a 96 nm M4 pad,
+# four times the minimum width, which the deck forbids (M4.W.3). The memories
+# have no layout of their own, so the pad is the only M4 there: cut it back to
+# the cut's own height.
+proc trim_supply_pads {layer} {
+  set trimmed 0
+  foreach via [[ord::get_db_block] getVias] {
+    if {![$via hasParams]} {
+      continue
+    }
+    set params [$via getViaParams]
+    if {[[$params getBottomLayer] getName] ne $layer || [$params getYBottomEnclosure] == 0} {
+      continue
+    }
+    $params setYBottomEnclosure 0
+    $via setViaParams $params
+    incr trimmed
+  }
+  puts "supply pads trimmed on $layer: $trimmed vias"
+}
+
 proc supply_check {} {
   set block [ord::get_db_block]
   set open 0

@@ -23,18 +23,38 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The default via arrays on V6 and between M8 and M9 break the kit's cut
-# spacing; these pitches keep them apart.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# spacing; these pitches keep them apart. Six rows of cuts keep the M6 and M7
+# pads of the M5 to M8 stacks under the deck's 640 nm width limit.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The slices' M6 supply pins are joined from the M9 straps that cross them.
+# The slices' M6 supply pins are joined through M7 and M8 straps of their own
+# under the M9 mesh. A via stack from M6 straight to M9 leaves M7 pads as wide
+# as the M9 strap, over the deck's 640 nm limit, and its V6 cuts too close.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tsf_slice
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.078
+add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width_m7 -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $slice_strap_width_m7}]
+add_pdn_stripe -grid slices -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
+
+# The descriptor queue's memory in the north-east corner lies beyond the last
+# M9 strap of VSS, and the core pitch left it 3% of static drop. It gets dense
+# M5 straps of its own, tied to its M4 pins and to the M8 mesh, as the slice's
+# register files do. Each M4 crossing takes one row of cuts and an M4 pad of
+# the cut's height: the pin's full 96 nm is four times the minimum width,
+# which the deck forbids (M4.W.3).
+define_pdn_grid -name dense_memories -voltage_domains CORE -macro -cells $dense_grid_masters -halo $macro_halo
+add_pdn_stripe -grid dense_memories -layer M5 -width $strap_width_m5 -pitch $macro_strap_pitch -offset $macro_strap_offset -spacing 0.384
+add_pdn_connect -grid dense_memories -layers {M4 M5} -max_rows 1
+add_pdn_connect -grid dense_memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
+
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 
 pdngen
+trim_supply_pads M4
 
 supply_check
 foreach net {VDD VSS} {

@@ -34,6 +34,10 @@ set strap_pitch 10.8
 set strap_width_m5 0.216
 set mesh_pitch 25.0
 set mesh_width 1.6
+set slice_strap_width_m7 0.544
+set dense_grid_masters {fakeram_256x64}
+set macro_strap_pitch 2.16
+set macro_strap_offset 0.54
 
 # SCAN
 set scan_chains {clk 4 ring_clk 1}
