@@ -102,10 +102,13 @@ proc load_stage {odb {corners SS}} {
 }
 
 # Commands are left in the first mode. Called again once the tree is built,
-# since port budgets follow the tree.
-proc read_modes {corners} {
+# since port budgets follow the tree, and with other modes to add them.
+proc read_modes {corners {modes {}}} {
   global level signoff_modes
-  foreach mode $signoff_modes {
+  if {[llength $modes] == 0} {
+    set modes $signoff_modes
+  }
+  foreach mode $modes {
     set_mode $mode
     set file [expr {$mode eq "flow" ? "$level.sdc" : "${level}_$mode.sdc"}]
     read_constraints [file join [file dirname $::env(SDC)] $file]

@@ -75,6 +75,9 @@ set hold_buffer_percent 10
 # The top leaves placement with misses on wide selects, so setup repair may
 # rebuild and buffer logic, though it moves no cell.
 set setup_repair_options {-skip_cell_moves}
+# The flow's own mode, with the test controls free, is read after routing
+# for their nets' slew alone. Its setup misses on scan_en are no sign-off path.
+set slew_repair_modes {flow}
 
 # ROUTING
 # The spine is the top's busiest routing: the spine banks sit under the buses
