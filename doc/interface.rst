@@ -388,6 +388,8 @@ Meeting requests
   same tag, so the order is free.
 * Tag reuse: a tag is free again in the cycle after its trailer has left on
   ``m_axis``; the input stalls while the next tag in order is still in use.
+  The header of the block that needs that tag may be accepted and held at the
+  input until the tag is free, and no further beat is accepted meanwhile.
 * A pending commit holds the next block header back for one cycle. A header
   taken in the commit's first cycle is still served first.
 * A dispatch or row credit returned in the same cycle as one is taken leaves
