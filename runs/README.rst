@@ -140,6 +140,16 @@ the stage that gives the figure.
      - 0
      - 2,952 (grid)
      - 7,277
+   * - R07 (:doc:`r07_checks_and_mutants`)
+     - 64f7949
+     - both, RTL and netlists
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The sign-off command keeps its own record of the main figures in
 ``runs/signoff.csv``, written by ``signoff run --record``.
