@@ -91,5 +91,13 @@ First whole sign-off run (S3, commit 45a9561)
 Setup slack +85.4 ps at SS, hold slack +6.7 ps at FF, power 39.1 mW at TT
 (32.2 mW of it in the macros, an estimate from their typical-only views).
 
-Not run yet: a whole sign-off of S6, which is the slice that the top reads
-next.
+Whole sign-off run of S6 (commit 069a822)
+-----------------------------------------
+
+.. code-block:: text
+
+   PASS  every check but record; record open (no runs/signoff.csv row yet)
+   setup +91.8 ps at SS, hold +7.1 ps at FF, clock skew 26.2 ps,
+   latency 157 ps, clock slew 34.4 ps at TT, worst data slew 77.8 ps at SS
+   IR 0.78%, DRC 0, LVS pass, equivalence and RTL proofs of 8803 registers
+   coverage lines 99.7%, branches 99.4%; mutants 29 of 30, control 18 of 20
