@@ -1,0 +1,28 @@
+name,figure,value
+tsf_slice,bench_cycles,15544
+tsf_slice,bench_idle_end_ns,16501
+tsf_slice,bench_idle_start_ns,3157.5
+tsf_slice,bench_lanes_per_slice,2
+tsf_slice,bench_latency_blocks,7
+tsf_slice,bench_latency_max,19
+tsf_slice,bench_pass_all_points_per_kcycle,3923
+tsf_slice,bench_pass_all_points_per_kcycle_window_end_ns,8806.5
+tsf_slice,bench_pass_all_points_per_kcycle_window_start_ns,5426
+tsf_slice,bench_points_per_kcycle,7981
+tsf_slice,bench_points_per_kcycle_window_end_ns,16002.2
+tsf_slice,bench_points_per_kcycle_window_start_ns,10279.9
+tsf_slice,bench_ring_reset_sweep_commits,16
+tsf_slice,bench_ring_reset_sweep_tries,40
+tsf_slice,cell_area_um2,6343.17
+tsf_slice,core_area_um2,19020.7
+tsf_slice,die_area_um2,20241.2
+tsf_slice,excepted_endpoints,396
+tsf_slice,exceptions,6
+tsf_slice,hold_slack_ns,0.007112
+tsf_slice,max_delays_ns,11.111
+tsf_slice,period_ns,1.111
+tsf_slice,power_mw,39.0573
+tsf_slice,setup_slack_ns,0.091842
+tsf_slice,synth_cells,29808
+tsf_slice,timed_endpoints,38072
+tsf_slice,wire_length_um,319497
