@@ -101,3 +101,9 @@ Whole sign-off run of S6 (commit 069a822)
    latency 157 ps, clock slew 34.4 ps at TT, worst data slew 77.8 ps at SS
    IR 0.78%, DRC 0, LVS pass, equivalence and RTL proofs of 8803 registers
    coverage lines 99.7%, branches 99.4%; mutants 29 of 30, control 18 of 20
+
+A second whole run of the same layout with ``--record`` wrote the slice's
+figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS tsf_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
