@@ -102,8 +102,15 @@ Whole sign-off run of S6 (commit 069a822)
    IR 0.78%, DRC 0, LVS pass, equivalence and RTL proofs of 8803 registers
    coverage lines 99.7%, branches 99.4%; mutants 29 of 30, control 18 of 20
 
-A second whole run of the same layout with ``--record`` wrote the slice's
-figures to ``runs/signoff.csv`` and ended::
+S6 passed sign-off's DRC on 45 of its 221 windows, but most of the top's
+M4.W.3 markers (R06) lay inside the slices, on vias of the slice's own grid at
+the memories' 96 nm M4 supply pins. S7 (commit fdf293a) takes one row of cuts
+on each memory supply pin and trims the grid tool's M4 pad to the cut's
+height; its timing is S6's (+77.5 ps, hold +8.0 ps, 43,035 cells). Its whole
+run passed every check but ``record``, with the figures above within a few
+picoseconds (setup +91.8 ps, hold +7.1 ps).
+
+A second whole run of S7 with ``--record`` wrote the slice's figures to ``runs/signoff.csv`` and ended::
 
    SIGNOFF PASS tsf_slice: 27 passed; not applicable: frozen, antenna,
    rebuilt, levels, goals, faults, record

@@ -74,3 +74,27 @@ The skew across the hierarchy at SS (117 ps with the slices' own trees,
 derated) is over the 100 ps target; at FF it is 72 ps. The B0 count for the
 top is 1 hold endpoint under 10 ps and 49 nets between 65 and 90 ps, against
 a 3% cap of 1,376 cells. Hold buffers are 4.9% of the top's cell area.
+
+Rebuilt grid (T5, commits fdf293a and 167edcd)
+----------------------------------------------
+
+* The top joins each slice through M7 and M8 straps of its own with cut
+  pitches of {0.34 0.08} on M6 to M7 and 0.114 on M8 to M9, in place of direct
+  M6 to M9 stacks; its M5 to M8 stacks keep at most six cut rows; memory
+  supply pins take one row of cuts with the M4 pad trimmed to the cut.
+* Dense M5 straps over the descriptor queue's SRAM.
+* After routing, one more slew repair in the flow's own mode, where the test
+  controls are free (11 cells resized, 4 buffers).
+
+.. code-block:: text
+
+   run of drc, ir, electrical, slack on T5
+   PASS  slack        36 of 36; setup +115.8 ps, hold +7.0 ps
+   drc, electrical    every rule and pin passes (worst slew 79.5 ps)
+   FAIL  ir           VSS 2.41% (limit 2%) at the query table's SRAM, north-west;
+                      VDD 1.72%
+
+T5's flow figures: WNS +106.4 ps, hold +7.6 ps, 54,474 cells, insertion 353 to
+472 ps with the slices' trees, skew 118.5 ps at SS and 75.5 ps at FF. No whole
+sign-off run of T5 was made; lvs, grid, routing, power, crossings, equiv, rtl,
+gatesim, clocks, macros and levels were not run on it.
