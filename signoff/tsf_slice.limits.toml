@@ -34,3 +34,10 @@ uncertainty_ns = [0.005, 0.033]
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline of the slice at 53% utilization, with its four 64x256 and two
+# 128x64 memories, frozen at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 19850
+max = 20450

@@ -72,3 +72,9 @@ macro_mw.fakeram_256x64 = 4.0
 figure = "sustained_pct"
 value = "bench_points_per_kcycle / (40 * bench_lanes_per_slice)"
 min = 95
+
+# Outline of the top: two rows of slices about a 30 um spine, channels of at
+# most 12 um and a 2:1 aspect ratio, frozen at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 163000
