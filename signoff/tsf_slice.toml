@@ -1,4 +1,4 @@
-include = "signoff/tsf_slice.limits.toml"
+include = ["signoff/tsf_slice.limits.toml", "signoff/tsf_slice_faults.toml"]
 design = "designs/tsf_slice.json"
 
 [files]

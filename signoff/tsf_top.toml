@@ -1,4 +1,4 @@
-include = ["signoff/tsf_top.limits.toml", "signoff/tsf_top_$slice_views.toml"]
+include = ["signoff/tsf_top.limits.toml", "signoff/tsf_top_$slice_views.toml", "signoff/tsf_top_faults.toml"]
 design = "designs/tsf_top.json"
 
 # The slice is read by its placed views, or by its RTL alone (slice_views =
