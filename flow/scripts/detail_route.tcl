@@ -45,23 +45,20 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 # Extracted wires show a few slews over the limit that the estimates missed,
 # and hold at FF within the margin: each round repairs, routes the touched
 # nets again and extracts anew.
-set_extraction_rules_file $platform/rcx_patterns.rules
 set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
 set design_options [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_on_extraction -setup_margin $setup_margin -hold_margin $hold_margin \
   -design_args $design_options -extract_args $extraction_options
 
 # SLEW IN OTHER MODES
 # Past their first buffers the test controls' nets are constant in both
 # sign-off modes and show no slew there, though sign-off checks it. The modes
-# listed here set them free, and a last repair reads them for slew alone:
-# setup repair only notes its moves and hold is left, since such a mode
-# times scan_en as data, which sign-off never does.
+# listed here set them free, and a last repair reads them for slew alone,
+# since such a mode times scan_en as data, which sign-off never does.
 if {[info exists slew_repair_modes]} {
   read_modes {SS FF} $slew_repair_modes
   set_propagated_clock [all_clocks]
-  repair_routed_timing -skip_hold -skip_layers -repair_args {-note_only} \
-    -design_args $design_options -extract_args $extraction_options
+  repair_on_extraction -slew_only -design_args $design_options -extract_args $extraction_options
 }
 foreach cover $covers {
   odb::dbObstruction_destroy $cover

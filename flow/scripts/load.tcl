@@ -350,7 +350,7 @@ proc fix_macro {inst x y orientation} {
 proc lay_tracks_and_taps {} {
   global platform macro_halo
   source $platform/openRoad/make_tracks.tcl
-  align_tracks
+  align_tracks_to_rows
   tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 }
@@ -501,4 +501,32 @@ proc report_overflow {} {
   if {$markers > 0} {
     error "global routing left $markers congested gcells"
   }
+}
+
+# TOOL HOOKS
+# Two steps have a command of the router's own. The procs below do them in
+# plain OpenROAD, and tools/layout_hooks.tcl, where it exists, replaces them.
+proc align_tracks_to_rows {} {}
+
+# Repair on extracted parasitics, with the touched nets routed again. With
+# -slew_only, slew and capacitance alone are repaired.
+proc repair_on_extraction {args} {
+  set slew_only [expr {"-slew_only" in $args}]
+  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -extract_args {}} \
+    [lsearch -all -inline -not $args -slew_only]]
+  global_route -start_incremental
+  repair_design {*}[dict get $options -design_args]
+  if {!$slew_only} {
+    repair_timing -setup -setup_margin [dict get $options -setup_margin]
+    repair_timing -hold -hold_margin [dict get $options -hold_margin]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+  extract_parasitics {*}[dict get $options -extract_args]
+}
+
+set hooks [file join $flow_dir .. tools layout_hooks.tcl]
+if {[file exists $hooks]} {
+  source $hooks
 }
