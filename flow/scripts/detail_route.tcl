@@ -7,36 +7,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 read_guides [file rootname $::env(IN)].guide
 
 # PIN EDGE COVERS
-# The register files leave a strip of M4 open inside their outline at the pin
-# edge, and the router dropped vias from M5 onto the pins there, against the
-# macros' own M4 supply pins. An M5 cover over each macro's signal pin column
-# has it enter every pin on M4 from outside; the covers go once routed.
-set block [ord::get_db_block]
-set cover_layer [[ord::get_db_tech] findLayer $pin_cover_layer]
-set covers {}
-foreach inst [insts_of $macro_masters] {
-  set xs {}
-  set ys {}
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $pin_layer_macros} {
-          lappend xs [$box xMin] [$box xMax]
-          lappend ys [$box yMin] [$box yMax]
-        }
-      }
-    }
-  }
-  set depth [expr {round($pin_cover_depth * [$block getDbUnitsPerMicron])}]
-  set rect [odb::Rect]
-  $rect init [expr {[tcl::mathfunc::min {*}$xs] - $depth}] [tcl::mathfunc::min {*}$ys] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $depth}] [tcl::mathfunc::max {*}$ys]
-  [$inst getTransform] apply $rect
-  lappend covers [odb::dbObstruction_create $block $cover_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-}
+set covers [cover_macro_pins]
 
 # ROUTE
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
@@ -60,9 +31,7 @@ if {[info exists slew_repair_modes]} {
   set_propagated_clock [all_clocks]
   repair_on_extraction -slew_only -design_args $design_options -extract_args $extraction_options
 }
-foreach cover $covers {
-  odb::dbObstruction_destroy $cover
-}
+remove_covers $covers
 
 # CHECK
 detailed_route -check_only -output_drc $out/drc.rpt
