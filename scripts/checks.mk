@@ -1,27 +1,42 @@
 # DESIGN REPORT CHECKS
-REPORT_DIR ?= $(BUILD_DIR)/reports
 REPORT_STAGE ?= placed
 REPORT_PLACED ?= $(BUILD_DIR)/layout/real
 REPORT_LEVELS ?= tsf_slice tsf_top
 OPENROAD ?= openroad
 
+# REVISIONS
+# B0 is the ECO on A0's routed databases. Its layouts, slice views and
+# constraints carry the suffix _b0.
+REVISION ?= A0
+ifeq ($(filter A0 B0,$(REVISION)),)
+$(error REVISION is A0 or B0, not $(REVISION))
+endif
+revision_suffix = $(if $(filter B0,$(REVISION)),_b0)
+CHECKS_DIR ?= $(BUILD_DIR)/checks/$(REVISION)
+final_netlist = $(BUILD_DIR)/$(1)/layout$(revision_suffix)/final.v
+report_sdc = flow/constraints/$(1)$(revision_suffix)_$(2).sdc
+
 # The placed stage reads the detailed placement with ideal clocks and
-# estimated wires; the routed stage reads the routed databases and the
-# parasitics that sign-off extracted.
+# estimated wires. The routed stage reads the revision's routed databases,
+# their netlists and extracted parasitics.
 ifeq ($(REPORT_STAGE),placed)
+REPORT_DIR ?= $(BUILD_DIR)/reports
 report_def = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.def
 report_netlist = $(REPORT_PLACED)/$(1)/6_detail_place/6_detail_place.v
 REPORT_BLOCK_LEF ?= $(REPORT_PLACED)/tsf_slice/abstract/tsf_slice.lef
 REPORT_CLOCKS ?= ideal
 REPORT_PARASITICS ?= placement
 report_spef = $(REPORT_DIR)/placed/$(1).spef
+parasitics_rule =
 else
-report_def = $(BUILD_DIR)/$(1)/layout/final.def
-report_netlist = $(BUILD_DIR)/signoff/$(1)/layout/final.v
-REPORT_BLOCK_LEF ?= $(BUILD_DIR)/tsf_slice/abstract/tsf_slice.lef
+REPORT_DIR ?= $(CHECKS_DIR)
+report_def = $(BUILD_DIR)/$(1)/layout$(revision_suffix)/final.def
+report_netlist = $(call final_netlist,$(1))
+REPORT_BLOCK_LEF ?= $(BUILD_DIR)/tsf_slice/abstract$(revision_suffix)/tsf_slice.lef
 REPORT_CLOCKS ?= propagated
 REPORT_PARASITICS ?= extracted
-report_spef = $(BUILD_DIR)/signoff/$(1)/parasitics/$(2).spef
+report_spef = $(REPORT_DIR)/parasitics/$(1)_$(2).spef
+parasitics_rule = routed-parasitics
 endif
 
 report_env = env LEVEL=$(1) DEF=$(call report_def,$(1)) BLOCK_LEF=$(REPORT_BLOCK_LEF) CLOCKS=$(REPORT_CLOCKS)
@@ -60,8 +75,63 @@ endef
 
 .PHONY: check-reports test-reports check-slvt test-slvt check-hold-buffers test-hold-buffers
 .PHONY: check-flat-timing test-flat-timing placed-parasitics placed-views check-eco-count test-eco-count
+.PHONY: routed-parasitics check-utilization test-utilization
 check-reports: check-flat-timing check-slvt check-hold-buffers check-eco-count
 test-reports: test-flat-timing test-slvt test-hold-buffers test-eco-count
+
+# ROUTED PARASITICS
+# A level reads the SPEF that sign-off extracted, but only from a run whose
+# report lists the checksum of this very DEF among its inputs. Otherwise the
+# level is extracted here with the kit's rules, once for each DEF. The rules
+# hold one RC corner and sign-off writes the same file for SS and FF, so TT
+# reads the SS file.
+SIGNOFF_RUN_tsf_slice ?= $(BUILD_DIR)/signoff/tsf_slice$(revision_suffix)
+SIGNOFF_RUN_tsf_top ?= $(BUILD_DIR)/signoff/tsf_top$(revision_suffix)
+PARASITIC_LEVELS ?= $(REPORT_LEVELS)
+
+# routed_spef LEVEL
+define routed_spef
+out=$(REPORT_DIR)/parasitics; \
+def=$(call report_def,$(1)); \
+run=$(SIGNOFF_RUN_$(1)); \
+test -s $$def || { echo "FAIL $(1) parasitics: no routed database $$def"; exit 1; }; \
+sum=$$(sha256sum $$def | cut -d ' ' -f 1); \
+if test -s $$run/parasitics/SS.spef -a -s $$run/parasitics/FF.spef && grep -q $$sum $$run/report.json 2>/dev/null; then \
+  ss=$$(realpath $$run/parasitics/SS.spef); ff=$$(realpath $$run/parasitics/FF.spef); \
+  echo "NOTE $(1): parasitics of the sign-off run in $$run, which read $$def"; \
+else \
+  ss=$$(realpath $$out)/$(1)_extracted.spef; ff=$$ss; \
+  if test "$$(cat $$out/$(1)_extracted.sum 2>/dev/null)" != $$sum; then \
+    rm -f $$out/$(1)_extracted.sum; \
+    $(call report_env,$(1)) SPEF=$$ss $(PNR) scripts/routed_parasitics.tcl > $$out/$(1)_extracted.log 2>&1 \
+      || { tail -5 $$out/$(1)_extracted.log; echo "FAIL $(1) parasitics: extraction did not finish"; exit 1; }; \
+    echo $$sum > $$out/$(1)_extracted.sum; \
+  fi; \
+  echo "NOTE $(1): no sign-off extraction of $$def in $$run, so it was extracted here into $$ss"; \
+fi; \
+ln -sfn $$ss $$out/$(1)_SS.spef; \
+ln -sfn $$ss $$out/$(1)_TT.spef; \
+ln -sfn $$ff $$out/$(1)_FF.spef
+endef
+
+routed-parasitics:
+	@mkdir -p $(REPORT_DIR)/parasitics
+	@$(foreach level,$(PARASITIC_LEVELS),( $(call routed_spef,$(level)) ) &&) true
+
+# UTILIZATION AND CHANNELS
+# Slice utilization on the routed database and the channels between the
+# slices at the top. Before routing the floorplan check estimates both.
+ifneq ($(REPORT_STAGE),placed)
+check-reports: check-utilization
+test-reports: test-utilization
+endif
+
+check-utilization:
+	$(call run_report,utilization,$(call report_env,$$level))
+
+test-utilization:
+	$(call expect_failure,utilization,$(call report_env,tsf_slice) EDIT=tests/cases/reports_bad/utilization.tcl,tests/cases/reports_bad/utilization.tcl,^FAIL tsf_slice utilization:)
+	$(call expect_failure,utilization,$(call report_env,tsf_top) EDIT=tests/cases/reports_bad/channels.tcl,tests/cases/reports_bad/channels.tcl,^FAIL tsf_top channels:)
 
 # SLVT SHARE
 check-slvt:
@@ -82,13 +152,15 @@ test-hold-buffers:
 # FLAT TIMING
 # The top's netlist with the slice netlist under each of its four instances,
 # one session for each mode and corner. Before routing, each level's wires
-# are estimated from its placement and written as SPEF first.
+# are estimated from its placement and written as SPEF first. After routing,
+# the slice's SPEF is read once for each instance.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 check-flat-timing check-eco-count test-flat-timing test-eco-count: THREADS = 2
+check-flat-timing test-flat-timing: PARASITIC_LEVELS = tsf_slice tsf_top
 
 flat_env = env LEVEL=tsf_top MODE=$(1) CORNER=$(2) CLOCKS=$(REPORT_CLOCKS) PARASITICS=$(REPORT_PARASITICS) \
-  TOP_NETLIST=$(call report_netlist,tsf_top) SLICE_NETLIST=$(call report_netlist,tsf_slice) \
+  SDC=$(call report_sdc,tsf_top,$(1)) TOP_NETLIST=$(call report_netlist,tsf_top) SLICE_NETLIST=$(call report_netlist,tsf_slice) \
   TOP_SPEF=$(call report_spef,tsf_top,$(2)) SLICE_SPEF=$(call report_spef,tsf_slice,$(2))
 
 placed-parasitics:
@@ -101,7 +173,7 @@ ifeq ($(REPORT_STAGE),placed)
 	done
 endif
 
-check-flat-timing: placed-parasitics
+check-flat-timing: placed-parasitics $(parasitics_rule)
 	@mkdir -p $(REPORT_DIR)
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
@@ -117,24 +189,27 @@ check-flat-timing: placed-parasitics
 	done; \
 	exit $$failed
 
-test-flat-timing: placed-parasitics
+test-flat-timing: placed-parasitics $(parasitics_rule)
 	$(call expect_failure,flat_timing,$(call flat_env,func,SS) EDIT=tests/cases/reports_bad/flat_skew.tcl,tests/cases/reports_bad/flat_skew.tcl,clk setup skew [0-9.]+ ps. above,$(PNR))
 	$(call expect_failure,flat_timing,$(call flat_env,func,SS) SLICE_SPEF=tests/cases/reports_bad/truncated.spef,tests/cases/reports_bad/truncated.spef,truncated.spef.*error,$(PNR))
 
 # B0 ECO COUNT
 # Each level alone, in its own constraints, at SS and FF together; the top
 # reads the slice's timing views. Before routing, the views come from the
-# slice's placement too.
+# slice's placement too. Hold ends are counted under 10 ps of slack in A0's
+# constraints. B0's constraints carry 5 ps more hold uncertainty, which makes
+# the same margin 5 ps of slack there.
 ECO_MODES ?= func shift
 ECO_DIR ?= $(REPORT_DIR)/eco
+ECO_HOLD_SLACK_PS ?= $(if $(filter B0,$(REVISION)),5,10)
 ifeq ($(REPORT_STAGE),placed)
 report_view = $(REPORT_DIR)/placed/tsf_slice_$(1).lib
 else
-report_view = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_$(1).lib
+report_view = $(BUILD_DIR)/tsf_slice/abstract$(revision_suffix)/tsf_slice_$(1).lib
 endif
 
 eco_env = $(call report_env,$(1)) MODE=$(2) PARASITICS=$(REPORT_PARASITICS) ECO_DIR=$(ECO_DIR) \
-  BLOCK_LIB_SS=$(call report_view,ss) BLOCK_LIB_FF=$(call report_view,ff) \
+  SDC=$(call report_sdc,$(1),$(2)) HOLD_SLACK_PS=$(ECO_HOLD_SLACK_PS) BLOCK_LIB_SS=$(call report_view,ss) BLOCK_LIB_FF=$(call report_view,ff) \
   SPEF_SS=$(call report_spef,$(1),SS) SPEF_FF=$(call report_spef,$(1),FF)
 
 placed-views:
@@ -157,19 +232,20 @@ for mode in $(ECO_MODES); do \
   $(call eco_env,$(1),$$mode) $(2) $(PNR) scripts/eco_count.tcl > $$log 2>&1 || { tail -5 $$log; echo "FAIL $(1) eco_count: the $$mode run did not finish"; exit 1; }; \
   grep "^NOTE" $$log; \
 done; \
-env LEVEL=$(1) MODES="$(ECO_MODES)" CLOCKS=$(REPORT_CLOCKS) ECO_DIR=$(ECO_DIR) tclsh scripts/eco_merge.tcl
+env LEVEL=$(1) MODES="$(ECO_MODES)" CLOCKS=$(REPORT_CLOCKS) ECO_DIR=$(ECO_DIR) HOLD_SLACK_PS=$(ECO_HOLD_SLACK_PS) \
+  tclsh scripts/eco_merge.tcl
 endef
 
-check-eco-count: placed-views
+check-eco-count: placed-views $(parasitics_rule)
 	@mkdir -p $(ECO_DIR)
 	@failed=0; \
 	for level in $(REPORT_LEVELS); do \
-	  ( $(call eco_run,$$level,) ) || failed=1; \
+	  ( $(call eco_run,$${level},) ) || failed=1; \
 	done; \
 	exit $$failed
 
 test-eco-count: ECO_DIR = $(REPORT_DIR)/eco_bad
-test-eco-count: placed-views
+test-eco-count: placed-views $(parasitics_rule)
 	@mkdir -p $(ECO_DIR)
 	@log=$(REPORT_DIR)/bad_eco_count.log; \
 	if ( $(call eco_run,tsf_top,EDIT=tests/cases/reports_bad/eco_count.tcl) ) > $$log 2>&1; then \
@@ -199,8 +275,8 @@ ifeq ($(REPORT_STAGE),placed)
 power_view = $(REPORT_DIR)/placed/tsf_slice_tt.lib
 power_view_rule = placed-views-tt
 else
-power_view = $(BUILD_DIR)/tsf_slice/abstract/tsf_slice_tt.lib
-power_view_rule =
+power_view = $(BUILD_DIR)/tsf_slice/abstract$(revision_suffix)/tsf_slice_tt.lib
+power_view_rule = routed-parasitics
 endif
 
 .PHONY: check-idle-power test-idle-power power-dumps placed-views-tt
@@ -245,7 +321,7 @@ for window in load idle; do \
 done; \
 log=$(REPORT_DIR)/idle_power_$(1).log; \
 $(call report_env,$(1)) PARASITICS=$(REPORT_PARASITICS) SPEF=$(call report_spef,$(1),TT) BLOCK_LIB_TT=$(power_view) \
-  ACTIVITY_LOAD=$(POWER_DIR)/$(1)_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/$(1)_idle.tcl $(2) \
+  SDC=$(call report_sdc,$(1),func) ACTIVITY_LOAD=$(POWER_DIR)/$(1)_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/$(1)_idle.tcl $(2) \
   $(PNR) scripts/idle_power.tcl > $$log 2>&1; status=$$?; \
 $(call report_lines,$$log); \
 if [ $$status -ne 0 ]; then grep -q "^FAIL" $$log || { tail -5 $$log; echo "FAIL $(1) idle_power: the check did not run to its verdict"; }; fi; \
@@ -262,6 +338,7 @@ check-idle-power: power-dumps $(power_view_rule)
 	exit $$failed
 
 test-idle-power: THREADS = 2
-test-idle-power:
+test-idle-power: $(parasitics_rule)
 	@test -s $(POWER_DIR)/tsf_slice_idle.tcl || { echo "run check-idle-power first"; exit 1; }
-	$(call expect_failure,idle_power,$(call report_env,tsf_slice) PARASITICS=$(REPORT_PARASITICS) ACTIVITY_LOAD=$(POWER_DIR)/tsf_slice_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/tsf_slice_idle.tcl EDIT=tests/cases/reports_bad/idle_power.tcl,tests/cases/reports_bad/idle_power.tcl,idle standard-cell power is [0-9.]+% of full load,$(PNR))
+	$(call expect_failure,idle_power,$(call report_env,tsf_slice) PARASITICS=$(REPORT_PARASITICS) SPEF=$(call report_spef,tsf_slice,TT) \
+	  SDC=$(call report_sdc,tsf_slice,func) ACTIVITY_LOAD=$(POWER_DIR)/tsf_slice_load.tcl ACTIVITY_IDLE=$(POWER_DIR)/tsf_slice_idle.tcl EDIT=tests/cases/reports_bad/idle_power.tcl,tests/cases/reports_bad/idle_power.tcl,idle standard-cell power is [0-9.]+% of full load,$(PNR))

@@ -70,12 +70,13 @@ proc apply_edit {} {
   }
 }
 
-# Standard cells that carry logic: no taps, fill, decap or macros.
+# Standard cells that carry logic, tie cells included: no taps, fill, decap
+# or macros.
 proc logic_insts {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
       continue
     }
     lappend found $inst

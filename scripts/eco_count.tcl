@@ -3,7 +3,7 @@ source [file dirname [info script]]/design_reports.tcl
 set mode $::env(MODE)
 set out $::env(ECO_DIR)
 file mkdir $out
-set hold_target_ps 10.0
+set hold_target_ps $::env(HOLD_SLACK_PS)
 set slew_target_ps 65.0
 set slew_limit_ps 90.0
 
@@ -21,7 +21,7 @@ read_def [input_file DEF]
 
 set clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 set sdc_mode $mode
-read_sdc $root/flow/constraints/${level}_$mode.sdc
+read_sdc [input_file SDC]
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
@@ -40,8 +40,8 @@ if {$::env(PARASITICS) eq "extracted"} {
 }
 apply_edit
 
-# HOLD ENDPOINTS UNDER 10 PS
-# Every endpoint whose hold slack at SS or FF is under the B0 margin needs a
+# HOLD ENDPOINTS UNDER THE B0 MARGIN
+# Every endpoint whose hold slack at SS or FF is under the margin needs a
 # buffer or a resize, one cell at least.
 set endpoints [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target_ps -group_path_count 1000000 -endpoint_path_count 1] {

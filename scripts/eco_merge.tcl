@@ -6,6 +6,7 @@ source [file dirname [info script]]/design_reports.tcl
 # cell at least.
 set out $::env(ECO_DIR)
 set cap_pct 3.0
+set hold_target_ps $::env(HOLD_SLACK_PS)
 set slew_target_ps 65.0
 set slew_limit_ps 90.0
 
@@ -61,7 +62,8 @@ dict for {name slew} $clock_nets {
 
 set cap [expr {int(floor($cells * $cap_pct / 100.0))}]
 set count [expr {[dict size $hold] + $b0_nets}]
-puts [format "hold endpoints under 10 ps: %d" [dict size $hold]]
+puts [format "base: %d standard cells, without taps, fill, decap and macros" $cells]
+puts [format "hold endpoints under %.0f ps: %d" $hold_target_ps [dict size $hold]]
 puts [format "data nets from %.0f to %.0f ps: %d" $slew_target_ps $slew_limit_ps $b0_nets]
 puts [format "data nets above %.0f ps (A0 misses): %d" $slew_limit_ps [llength $a0_nets]]
 foreach net [lrange [lsort $a0_nets] 0 9] {
@@ -77,6 +79,7 @@ figure eco_slew_nets_over_limit [llength $a0_nets]
 figure eco_clock_nets [llength $clock_list]
 figure eco_cells $count
 figure eco_cap_cells $cap
+figure eco_base_cells $cells
 figure eco_pct [format %.2f [expr {100.0 * $count / $cells}]]
 
 set faults {}

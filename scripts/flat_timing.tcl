@@ -19,10 +19,10 @@ if {[llength $slices] != 4} {
   error "[llength $slices] slice instances linked, not 4"
 }
 
-# Only the kit's taps may stay unlinked.
+# Only the kit's taps and fill may stay unlinked.
 foreach cell [get_cells -hierarchical *] {
   set reference [get_property $cell ref_name]
-  if {![string match TAPCELL_* $reference] && [get_lib_cells -quiet */$reference] eq "" && $reference ne "tsf_slice"} {
+  if {![regexp {^(TAPCELL|FILLER)} $reference] && [get_lib_cells -quiet */$reference] eq "" && $reference ne "tsf_slice"} {
     error "[get_full_name $cell] of $reference has no timing view"
   }
 }
@@ -30,7 +30,7 @@ foreach cell [get_cells -hierarchical *] {
 # CONSTRAINTS
 set clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 set sdc_mode $mode
-read_sdc $root/flow/constraints/tsf_top_$mode.sdc
+read_sdc [input_file SDC]
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
@@ -54,15 +54,47 @@ puts "NOTE $run: parasitics from $::env(TOP_SPEF) and $::env(SLICE_SPEF) ($::env
 
 # Every driver must be annotated from extracted parasitics. The placement
 # estimate leaves some nets out (tie cells, clock gate outputs and a few
-# buffers), so there the count is printed only.
+# buffers), so there the count is printed only. A driver whose net has no
+# load has no wire to extract (adder carry outputs and memory read bits left
+# open), so it is counted apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "parasitic annotation report not understood:\n$annotation"
 }
+set unannotated 0
+set open_drivers 0
+set section none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $section ne "unannotated"} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "driver $name of the annotation report not found"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0 ||
+                     [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] > 0)} {
+    incr unannotated
+  } else {
+    incr open_drivers
+  }
+}
+if {$unannotated + $open_drivers != $listed} {
+  error "$listed unannotated drivers reported, [expr {$unannotated + $open_drivers}] read"
+}
 figure unannotated_drivers/$run $unannotated
+figure open_drivers/$run $open_drivers
 figure partially_annotated_drivers/$run $partial
 set faults {}
 if {$::env(PARASITICS) eq "extracted"} {
@@ -101,21 +133,40 @@ verdict slack/$run $faults
 # The skew of clk is taken between registers joined by a path, across both
 # levels, without the uncertainty that the report adds to it. The spread of
 # arrivals over every clk register is printed beside it.
+proc clock_skew {side} {
+  sta::redirect_string_begin
+  report_clock_skew -$side -clock clk -digits 2
+  set text [sta::redirect_string_end]
+  if {![regexp "(\\S+) $side skew" $text -> total] || ![regexp {(\S+) clock uncertainty} $text -> uncertainty]} {
+    error "clock skew report not understood: $text"
+  }
+  puts $text
+  return [expr {abs($total) - abs($uncertainty)}]
+}
+
 set faults {}
 if {$propagated} {
+  # The top's tree reaches each slice's clock gate early by the slice's
+  # insertion delay, so the gates' enable checks are left out of the judged
+  # skew, which is between flip-flops. The figure with them is printed too.
   foreach side {setup hold} {
-    sta::redirect_string_begin
-    report_clock_skew -$side -clock clk -digits 2
-    set text [sta::redirect_string_end]
-    if {![regexp "(\\S+) $side skew" $text -> total] || ![regexp {(\S+) clock uncertainty} $text -> uncertainty]} {
-      error "clock skew report not understood: $text"
-    }
-    puts $text
-    set skew [expr {abs($total) - abs($uncertainty)}]
+    figure clock_skew_with_gates_${side}_ps/$run [format %.2f [clock_skew $side]]
+  }
+  set gates [get_cells -quiet -hierarchical -filter {ref_name=~ICG*}]
+  if {[llength $gates] > 0} {
+    set_disable_timing -from CLK -to ENA $gates
+    set_disable_timing -from CLK -to SE $gates
+  }
+  foreach side {setup hold} {
+    set skew [clock_skew $side]
     figure clock_skew_${side}_ps/$run [format %.2f $skew]
     if {$skew > $skew_limit_ps} {
       lappend faults [format "clk %s skew %.2f ps, above %.0f ps" $side $skew $skew_limit_ps]
     }
+  }
+  if {[llength $gates] > 0} {
+    unset_disable_timing -from CLK -to ENA $gates
+    unset_disable_timing -from CLK -to SE $gates
   }
 
   set arrivals [dict create]

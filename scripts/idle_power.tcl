@@ -13,7 +13,7 @@ if {[llength $block_masters] > 0} {
 read_def [input_file DEF]
 set clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 set sdc_mode func
-read_sdc $root/flow/constraints/${level}_func.sdc
+read_sdc [input_file SDC]
 if {$::env(PARASITICS) eq "extracted"} {
   read_spef [input_file SPEF]
 } else {

@@ -26,13 +26,20 @@ foreach flavour {R L SL} {
     [expr {100.0 * [dict get $areas $flavour] / $total_area}]]
 }
 
-# SHARE OF CELLS
+# SHARE OF CELLS AND OF CELL AREA
+# The limit is held against both readings.
 set share [expr {100.0 * [dict get $counts SL] / $total}]
+set area_share [expr {100.0 * [dict get $areas SL] / $total_area}]
 figure slvt_pct [format %.2f $share]
+figure slvt_area_pct [format %.2f $area_share]
 figure logic_cells $total
+figure logic_area_um2 [format %.1f $total_area]
 set faults {}
 if {$share > $limit_pct} {
   lappend faults [format "SLVT cells are %.2f%% of %d, above %.0f%%" $share $total $limit_pct]
+}
+if {$area_share > $limit_pct} {
+  lappend faults [format "SLVT cells take %.2f%% of %.1f um2 of cell area, above %.0f%%" $area_share $total_area $limit_pct]
 }
 verdict slvt_share $faults
 finish slvt
