@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--design", default="designs/tsf_top.json")
     parser.add_argument("--patch", help="patch applied to a copy of rtl/ in the work folder")
     parser.add_argument("--netlist", help="top netlist, in place of the RTL")
+    parser.add_argument("--edit", help="sed script applied to a copy of the top netlist")
     parser.add_argument("--slice-netlist", help="slice netlist, for the top netlist's slice instances")
     parser.add_argument("--cells", help="cell library from sim_cells.py, for netlists")
     parser.add_argument("--case", default="tests/cases/idle")
@@ -39,7 +40,7 @@ def main():
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    what = "netlist" if args.netlist else "RTL"
+    what = f"netlist {args.netlist}" if args.netlist else "RTL"
 
     # SOURCES
     if not Path(args.design).is_file():
@@ -58,8 +59,20 @@ def main():
         rtl = [str(work / path) for path in rtl]
         package = str(work / package)
         what = f"RTL with {args.patch}"
+    netlist = args.netlist
+    if args.edit:
+        if not args.netlist:
+            return verdict("an edit needs a netlist")
+        if not Path(args.edit).is_file() or not Path(args.netlist).is_file():
+            return verdict(f"missing file {args.edit} or {args.netlist}")
+        netlist = str(work / f"edited_{Path(args.netlist).name}")
+        with open(netlist, "w") as output:
+            subprocess.run(["sed", "-f", args.edit, args.netlist], stdout=output, check=True)
+        if subprocess.run(["cmp", "-s", args.netlist, netlist]).returncode == 0:
+            return verdict(f"{args.edit} changed nothing in {args.netlist}")
+        what = f"netlist with {args.edit}"
     if args.netlist:
-        sources = [package, args.cells, *MACRO_MODELS, args.slice_netlist, args.netlist]
+        sources = [package, args.cells, *MACRO_MODELS, args.slice_netlist, netlist]
     else:
         sources = [*rtl, *RTL_MODELS]
     sources += [str(path) for path in BENCH]

@@ -1,16 +1,26 @@
 # SIMULATION CHECKS
 # The placed netlists are $(SCAN_DIR)/LEVEL/STAGE/STAGE.v and the synthesized
 # ones $(FOUR_STATE_NETLIST_DIR)/LEVEL/synth/netlist.v, so a finished copy of
-# the layout elsewhere can stand in while build/ is rebuilt.
+# the layout elsewhere can stand in while build/ is rebuilt. The finished
+# stage is read from the revision's layout folder, which make never rebuilds
+# from here, so that B0 is checked on its own netlists.
 PYTHON ?= python3
-SIMCHECKS_DIR ?= $(BUILD_DIR)/simchecks
-SIM_CELLS := $(SIMCHECKS_DIR)/cells/asap7_cells.v
+FINAL_SIM_DIR ?= $(CHECKS_DIR)/sim
 SCAN_DIR ?= $(BUILD_DIR)
 SCAN_STAGE ?= 6_detail_place
+ifeq ($(SCAN_STAGE),10_finish)
+SIMCHECKS_DIR ?= $(FINAL_SIM_DIR)
+endif
+SIMCHECKS_DIR ?= $(BUILD_DIR)/simchecks
+SIM_CELLS := $(SIMCHECKS_DIR)/cells/asap7_cells.v
 FOUR_STATE_NETLIST_DIR ?= $(BUILD_DIR)
 FOUR_STATE_CASE ?= tests/cases/idle
 
+ifeq ($(SCAN_STAGE),10_finish)
+scan_netlist = $(call final_netlist,$(1))
+else
 scan_netlist = $(SCAN_DIR)/$(1)/$(SCAN_STAGE)/$(SCAN_STAGE).v
+endif
 synth_netlist = $(FOUR_STATE_NETLIST_DIR)/$(1)/synth/netlist.v
 scan_models_tsf_slice = tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv
 scan_models_tsf_top = $(scan_models_tsf_slice) tb/models/fakeram_256x64.sv
@@ -23,14 +33,15 @@ scan_shift = SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py $(scan_levels_$(1)) --
 
 four_state = SIM="$(SIM)" $(PYTHON) scripts/four_state.py --case $(FOUR_STATE_CASE) --work $(1) $(2)
 
-.PHONY: check-scan-shift check-scan-shift-tsf_slice test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist test-four-state
+.PHONY: check-scan-shift check-scan-shift-tsf_slice test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist
+.PHONY: check-four-state-final test-four-state test-four-state-final
 
 $(SIM_CELLS): scripts/sim_cells.py
 	$(PYTHON) scripts/sim_cells.py $@
 
 # LEVELS
 # The layout stage is rebuilt first when the netlists are the flow's own.
-scan_inputs = $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(foreach level,$(LEVELS),$(call stage_def,$(level),$(SCAN_STAGE))))
+scan_inputs = $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(if $(filter-out 10_finish,$(SCAN_STAGE)),$(foreach level,$(LEVELS),$(call stage_def,$(level),$(SCAN_STAGE)))))
 
 check-scan-shift: $(SIM_CELLS) $$(scan_inputs)
 	$(call scan_shift,tsf_slice,$(SIMCHECKS_DIR)/scan_tsf_slice)
@@ -40,7 +51,7 @@ check-scan-shift: $(SIM_CELLS) $$(scan_inputs)
 check-scan-shift-tsf_slice: $(SIM_CELLS) $(if $(filter $(BUILD_DIR),$(SCAN_DIR)),$(call stage_def,tsf_slice,$(SCAN_STAGE)))
 	$(call scan_shift,tsf_slice,$(SIMCHECKS_DIR)/scan_tsf_slice)
 
-check-four-state: check-four-state-rtl check-four-state-netlist
+check-four-state: check-four-state-rtl check-four-state-netlist check-four-state-final
 
 check-four-state-rtl:
 	$(call four_state,$(SIMCHECKS_DIR)/four_state_rtl)
@@ -49,11 +60,17 @@ check-four-state-netlist: $(SIM_CELLS)
 	$(call four_state,$(SIMCHECKS_DIR)/four_state_netlist,--cells $(SIM_CELLS) \
 	  --netlist $(call synth_netlist,tsf_top) --slice-netlist $(call synth_netlist,tsf_slice))
 
+check-four-state-final: $(SIM_CELLS)
+	$(call four_state,$(FINAL_SIM_DIR)/four_state_final,--cells $(SIM_CELLS) \
+	  --netlist $(call final_netlist,tsf_top) --slice-netlist $(call final_netlist,tsf_slice))
+
 # BAD CASES
 # A case is named after what must fail: trace_* and shift_* edit the placed
-# slice netlist, and a four-state patch names the output that must go unknown.
+# slice netlist, and a four-state patch or netlist edit names the output that
+# must go unknown.
 SCAN_BAD := $(wildcard tests/cases/scan_bad/*.sed)
 FOUR_STATE_BAD := $(wildcard tests/cases/four_state_bad/*.patch)
+FOUR_STATE_FINAL_BAD := $(wildcard tests/cases/four_state_bad/*.sed)
 
 test-scan-shift: $(SIM_CELLS)
 	@test -n "$(SCAN_BAD)" || (echo "no bad scan cases"; exit 1)
@@ -83,5 +100,21 @@ test-four-state:
 	    echo "the four-state check failed $$patch, but not on $$signal"; tail -5 $$work.log; exit 1; \
 	  else \
 	    echo "$$patch: $$(grep -m 1 "^FAIL $$signal is unknown" $$work.log)"; \
+	  fi; \
+	done
+
+test-four-state-final: $(SIM_CELLS)
+	@mkdir -p $(FINAL_SIM_DIR)
+	@test -n "$(FOUR_STATE_FINAL_BAD)" || (echo "no bad four-state netlist edits"; exit 1)
+	@for edit in $(FOUR_STATE_FINAL_BAD); do \
+	  signal=$$(basename $$edit .sed); \
+	  work=$(FINAL_SIM_DIR)/four_state_bad_$$signal; \
+	  if $(call four_state,$$work,--cells $(SIM_CELLS) --netlist $(call final_netlist,tsf_top) \
+	    --slice-netlist $(call final_netlist,tsf_slice) --edit $$edit) > $$work.log 2>&1; then \
+	    echo "the four-state check passed $$edit"; exit 1; \
+	  elif ! grep -q "^FAIL $$signal is unknown" $$work.log; then \
+	    echo "the four-state check failed $$edit, but not on $$signal"; tail -5 $$work.log; exit 1; \
+	  else \
+	    echo "$$edit: $$(grep -m 1 "^FAIL $$signal is unknown" $$work.log)"; \
 	  fi; \
 	done

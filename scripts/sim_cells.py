@@ -38,8 +38,9 @@ def main():
             renamed = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", source)
             text.append(delayed_output.sub(rf"buf #({args.clock_to_q_ns}) (\1, \2);", renamed))
 
-        # Tap cells have no pins and no function
-        text.append(f"`timescale 1ns/10ps\nmodule TAPCELL_ASAP7_75t_{threshold} ();\nendmodule\n")
+        # Tap and fill cells have no pins and no function
+        for cell in ("TAPCELL", "FILLER", "FILLERxp5"):
+            text.append(f"`timescale 1ns/10ps\nmodule {cell}_ASAP7_75t_{threshold} ();\nendmodule\n")
 
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text("\n".join(text))
