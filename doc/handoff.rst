@@ -1,0 +1,184 @@
+Michigan-TSF hand-off views
+===========================
+
+Michigan-TSF goes to chip integration as a hardened top (``tsf_top``) that
+places four copies of one hardened slice (``tsf_slice``). Two revisions are
+delivered. A0 is the frozen layout with the base margins. B0 is the ECO on
+the routed A0 databases of both levels, for 10 ps of hold uncertainty and a
+65 ps transition limit, with logic, macros, pins, outline and clock tree
+unchanged. Each revision and level gets the same set of views, gathered by
+``make handoff`` under ``build/handoff/REVISION/LEVEL/``.
+
+Views
+-----
+
+Every view of a level comes from its routed database, and the top's views
+are written from a top that reads the slice views of the same revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - File
+     - How it is made
+   * - Layout
+     - ``LEVEL.gds``
+     - The finished layout stage merges the routed DEF with the kit's cell
+       layouts. The top's GDS contains the slice's.
+   * - Abstract
+     - ``LEVEL.lef``
+     - Written from the routed database in the SS session of the timing
+       views. Every layer that the level uses is blocked over its outline,
+       so the top crosses a slice on M7 alone.
+   * - Timing
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - One place-and-route session per corner on the routed database, with
+       the views mode of the constraints (function, without driving cells),
+       propagated clocks and the flow's own extraction. The slice's are
+       written by the layout flow after its finish stage, the top's by
+       ``make handoff``.
+   * - Netlist
+     - ``LEVEL.v``
+     - The sign-off run's netlist of the routed layout, with fill and tap
+       cells left out. Scan chains are stitched in it.
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - The sign-off run's extraction of the routed layout, one file per
+       corner. ASAP7 has a single RC set, so the three files are equal.
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - One per mode, in the plain form described below.
+   * - Record
+     - ``sources.txt``, ``SHA256SUMS``
+     - The file that each view was copied from, the sign-off run's verdict,
+       and a checksum of every view.
+
+The modes are those of the integration notes (Michigan-TSF integration
+notes, section Test). ``func`` holds ``scan_en`` and ``test_mode`` at 0 with
+``clk`` at 1.111 ns. ``shift`` holds both at 1 with both clocks at 10 ns.
+
+Constraints in plain form
+-------------------------
+
+The committed constraints set each port budget against the mean clock
+arrival at the level's registers. They take that arrival from a helper of the
+sign-off installation, which picks the register nearest the mean once the
+clock tree is built. The hand-off file must read the same at integration
+without that helper, so we write it with the arrival resolved:
+
+#. The mode's committed constraints are read on the routed database in the
+   place-and-route tool, as sign-off reads them: tree built, clocks
+   propagated, and the sign-off run's parasitics at SS, TT and FF read before
+   and again after the constraints.
+#. ``write_sdc`` writes them back. Every port budget then names its reference
+   register's clock pin (``-reference_pin``), and every other value is a
+   number. The driving cell is written without the ``-library`` option, as in
+   the committed file, so that a session at any corner finds it.
+#. A second session reads the written file alone on the same database. It
+   must contain no ``source`` or other file read, no path of this machine and
+   no object query other than ports, leaf pins, clocks and library cells, and
+   every pin it names must belong to a leaf instance. The clocks, the arrival
+   at every input and the required time at every output at each corner, and
+   the constant on every port must equal those of the first session.
+
+Because the three corners are read together, one reference register serves
+every corner. Sign-off reads one corner per session and may pick a different
+register at each, so the hand-off budgets can differ from sign-off's by the
+spread of one register's arrival about the mean. We have not measured that
+difference.
+
+Note that the written file has no comments. The reason for each exception
+is given in the committed constraints. Times are in ps, the unit of the kit's
+Liberty files, and the file sets no units of its own.
+
+``make test-handoff-sdc`` runs the check of step 3 on three spoiled copies of
+the slice's ``func`` file, each of which must fail on its own fault: one that
+still sources the helper, one with a port budget 10 ps larger, and one
+without the case analysis on ``scan_en``.
+
+Making the hand-off
+-------------------
+
+``make signoff`` rebuilds both levels of A0 to GDS and then the B0 ECO, runs
+the sign-off command on the four configurations one after another, runs the
+project's own checks on the routed databases of each revision, and ends with
+one line per configuration and per revision. It fails unless every
+configuration gives SIGNOFF PASS and both revisions' own checks pass.
+
+``make handoff`` gathers both revisions and ``make handoff REVISION=A0`` one.
+The parasitics and the netlist are the sign-off run's own, so before it takes
+them the hand-off checks the run's record: every built file and constraint
+that the run read must be unchanged, and the run must have read the level's
+DEF and GDS (for the top also the slice's GDS and views). The record is
+taken again after the copy. A level whose layout changed after its sign-off
+run, or while it was gathered, is not handed off until it has a new run.
+
+Results for the hand-off note
+-----------------------------
+
+The figures below come from the signed-off runs of each revision and are
+entered when those runs exist.
+
+.. list-table:: Cursor loop slack at SS with extracted parasitics
+   :header-rows: 1
+
+   * - Path
+     - A0
+     - B0
+     - Run
+   * - Timestamp decoder cursor loop
+     - \-
+     - \-
+     - \-
+   * - Value decoder cursor loop
+     - \-
+     - \-
+     - \-
+
+.. list-table:: Cells that the B0 ECO changed, against 3% of each level's standard cells
+   :header-rows: 1
+
+   * - Level
+     - Added
+     - Resized
+     - Moved
+     - Total
+     - 3% cap
+     - Run
+   * - ``tsf_slice``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``tsf_top``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Not run or estimated
+--------------------
+
+* The memories' Liberty views are typical only and serve every corner. The
+  constraints derate their delays by 10%, so every timing figure through a
+  memory, in the SDC, the timing views and sign-off, is an estimate.
+* The memories' power (4 mW per 64x256 and 256x64 memory, 3 mW per 128x64
+  register file) is an estimate, and so is every power and IR figure that
+  uses it.
+* The kit has no layout for the memories. They stay black boxes of their LEF
+  size in the GDS, so DRC and LVS at integration see their pins and outline
+  only.
+* The timing views use the flow's own extraction, which keeps the kit's via
+  resistances, while the SPEF is sign-off's, which sets its own. The two
+  have not been compared.
+* The read-back check compares clocks, port arrival and required times and
+  port constants. Exceptions, derates, loads and limits are written by the
+  same command but are not compared one by one.
+* B0 has not been built, so no B0 view exists yet.
+* The top's A0 layout has had no whole sign-off run since its last rebuild,
+  so its hand-off stops at the check of the sign-off record.
