@@ -165,6 +165,60 @@ $(1)-layout: $(BUILD_DIR)/$(1)/layout/final.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 
+# B0 STEPPING
+# The ECO stage reads the routed A0 database by content and changes it under
+# the B0 constraints. The top's reads the B0 slice's views, so make the slice's
+# B0 first (make b0 does both in turn).
+b0_inputs = flow/scripts/eco.tcl flow/scripts/load.tcl flow/settings/$(1).tcl flow/settings/eco.tcl flow/constraints/$(1).sdc \
+  $(foreach suffix,b0 b0_func b0_shift,flow/constraints/$(1)_$(suffix).sdc)
+block_views_b0_tsf_top = $(addprefix $(VIEW_SUMS)/b0/,tsf_slice.lef.md5 tsf_slice_ss.lib.md5 tsf_slice_ff.lib.md5)
+block_env_b0_tsf_top = BLOCK_LEF=$(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice.lef BLOCK_LIB=$(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice_ss.lib
+block_lef_b0_tsf_top = $(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice.lef
+block_gds_b0_tsf_top = $(BUILD_DIR)/tsf_slice/layout_b0/final.gds
+
+$(VIEW_SUMS)/b0/%.md5: FORCE
+	@mkdir -p $(@D)
+	@test -f $(BUILD_DIR)/tsf_slice/abstract_b0/$* || (echo "no B0 slice view $*: run make tsf_slice-b0"; exit 1)
+	@md5sum $(BUILD_DIR)/tsf_slice/abstract_b0/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define b0_rules
+$(call stage_def,$(1),11_eco): $(call sums,$(call stage_def,$(1),10_finish) $(call b0_inputs,$(1)) flow/scripts/stream_gds.py) $(block_views_b0_$(1))
+	@mkdir -p $(call stage_dir,$(1),11_eco)
+	env LEVEL=$(1) OUT=$(call stage_dir,$(1),11_eco) IN=$(call stage_dir,$(1),10_finish)/10_finish.odb \
+	  SDC=flow/constraints/$(1)_b0.sdc $(block_env_b0_$(1)) \
+	  $(PNR) flow/scripts/eco.tcl > $(call stage_dir,$(1),11_eco)/log.txt 2>&1 \
+	  || (tail -40 $(call stage_dir,$(1),11_eco)/log.txt; exit 1)
+	@grep -h -E "^(frozen|eco cells|violations|worst slack|path|clock|electrical|hold buffers)[: ]" $(call stage_dir,$(1),11_eco)/log.txt || true
+	$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(call stage_def,$(1),11_eco) --top $(1) \
+	  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEF) $(MACRO_LEF) $(block_lef_b0_$(1)) \
+	  --gds $(KIT_GDS) $(block_gds_b0_$(1)) --black-box 'fake*' --out $(call stage_dir,$(1),11_eco)/11_eco.gds \
+	  > $(call stage_dir,$(1),11_eco)/gds.log 2>&1 || (tail -20 $(call stage_dir,$(1),11_eco)/gds.log; exit 1)
+
+$(BUILD_DIR)/$(1)/layout_b0/final.def: $(call stage_def,$(1),11_eco)
+	@mkdir -p $$(@D)
+	$(foreach kind,def gds odb v,cp $(call stage_dir,$(1),11_eco)/11_eco.$(kind) $$(@D)/final.$(kind) &&) true
+endef
+$(foreach level,$(LEVELS),$(eval $(call b0_rules,$(level))))
+
+slice_views_b0 = $(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice.lef \
+  $(foreach corner,ss tt ff,$(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice_$(corner).lib)
+
+$(slice_views_b0) &: $(BUILD_DIR)/tsf_slice/layout_b0/final.def flow/scripts/abstract.tcl flow/constraints/tsf_slice_b0_views.sdc flow/constraints/tsf_slice_b0.sdc
+	@mkdir -p $(BUILD_DIR)/tsf_slice/abstract_b0
+	for corner in $(VIEW_CORNERS); do \
+	  env LEVEL=tsf_slice OUT=$(BUILD_DIR)/tsf_slice/abstract_b0 CORNER=$$corner \
+	    IN=$(BUILD_DIR)/tsf_slice/layout_b0/final.odb SDC=flow/constraints/tsf_slice_b0_views.sdc \
+	    $(PNR) flow/scripts/abstract.tcl > $(BUILD_DIR)/tsf_slice/abstract_b0/log_$$corner.txt 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/tsf_slice/abstract_b0/log_$$corner.txt; exit 1); \
+	done
+
+.PHONY: b0 tsf_slice-b0 tsf_top-b0
+tsf_slice-b0: $(BUILD_DIR)/tsf_slice/layout_b0/final.def $(slice_views_b0)
+tsf_top-b0: $(BUILD_DIR)/tsf_top/layout_b0/final.def
+b0: tsf_slice-b0
+	$(MAKE) tsf_top-b0
+
 # FLOORPLAN AND SCAN CHECK
 # It reads the latest placed database of each level that has one.
 CHECK_STAGE ?= 6_detail_place

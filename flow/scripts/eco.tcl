@@ -1,0 +1,265 @@
+source [file dirname [info script]]/load.tcl
+source $flow_dir/settings/eco.tcl
+
+# B0 CONSTRAINTS
+# The routed A0 database under the B0 constraints of every mode that the
+# layout repairs in, each at both corners.
+set ::clock_tree_built 1
+read_kit {SS FF}
+read_db $::env(IN)
+
+set modes $signoff_modes
+if {[info exists slew_repair_modes]} {
+  lappend modes {*}$slew_repair_modes
+}
+foreach mode $modes {
+  set_mode $mode
+  set file [expr {$mode eq "flow" ? "${level}_b0.sdc" : "${level}_b0_$mode.sdc"}]
+  read_constraints [file join [file dirname $::env(SDC)] $file]
+  if {$mode eq [lindex $modes 0]} {
+    continue
+  }
+  foreach corner {SS FF} {
+    define_scene [string tolower $corner]_$mode -mode $mode -liberty [dict get $::corner_libraries $corner]
+  }
+}
+set_mode [lindex $modes 0]
+set_wire_values
+set_cell_limits
+set_propagated_clock [all_clocks]
+
+# FROZEN
+# Logic, macros, pins, outline and the clock tree stay as A0 left them: the
+# tree's cells and nets are untouchable, and every cell of A0 is locked while
+# the new and resized ones are legalized.
+set block [ord::get_db_block]
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_cells [lsort -unique $clock_cells]]
+puts "frozen: [llength $clock_nets] clock nets, [llength [lsort -unique $clock_cells]] clock cells"
+
+set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extraction_options
+puts "before the change:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1 > $out/slew_before.rpt
+
+remove_fillers
+global_route -start_incremental
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# SLOW NETS
+# Most of B0's slew misses lie on nets of scan flops, whose chain wire to the
+# next flop's SI adds to their logic loads. Such a net gets one buffer beside
+# its driver for the SI alone, which also pads the shift path for hold. The
+# driver of any other slow net takes the next size of its own flavour. Each
+# way changes one cell a net, while the limit is held lower by the ECO's
+# margin. Cells of the clock tree are left alone.
+proc next_size {cell} {
+  regexp {_ASAP7_75t_(\w+)$} [get_name $cell] -> flavour
+  set area [get_property $cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $cell] {
+    set name [get_name $other]
+    if {![string match *_ASAP7_75t_$flavour $name] || [string match CK* $name] || [get_property $other dont_use]} {
+      continue
+    }
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < [get_property $best area])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+proc slow_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $text] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pin]
+    }
+    dict set nets [get_full_name [get_nets -of_objects $object]] 1
+  }
+  return [dict keys $nets]
+}
+
+proc mend_slow_nets {scan_buffer} {
+  set block [ord::get_db_block]
+  set buffered 0
+  set resized 0
+  foreach name [slow_nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set scan_pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "SI" && [llength [$net getITerms]] > 2} {
+        set scan_pin [$iterm getName]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} {
+      continue
+    }
+    if {$scan_pin ne ""} {
+      lassign [$driver getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $scan_buffer -load_pins [get_pins $scan_pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_scan -net_name eco_scan
+      incr buffered
+      continue
+    }
+    set inst [get_cells [$driver getName]]
+    set bigger [next_size [get_lib_cells -of_objects $inst]]
+    if {$bigger ne ""} {
+      replace_cell $inst $bigger
+      incr resized
+    }
+  }
+  return "$buffered scan branches buffered, $resized drivers resized"
+}
+
+set eco_limit [expr {65.0 * (1.0 - $eco_slew_margin / 100.0)}]
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $eco_limit [current_design]
+}
+foreach pass {1 2} {
+  puts "slow nets, pass $pass: [mend_slow_nets $eco_scan_buffer]"
+}
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition 65 [current_design]
+}
+set_mode [lindex $modes 0]
+
+# REPAIR
+# What slew the drivers' sizes left goes to buffers, then hold is repaired
+# under the 10 ps uncertainty with the base margin on top. Setup repair runs
+# only where those buffers cost a path its slack, and only sizes and buffers.
+repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves
+estimate_parasitics -global_routing
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_gate_cloning -skip_pin_swap \
+    -skip_remap -skip_last_gasp
+}
+# A0's cells that kept their size stay where they are, so that only new and
+# resized cells are legalized.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# CHANGED CELLS
+# New and resized cells are counted, and their nets lose their wires so that
+# the router lays them again. A0's cells go back to their plain status.
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] && ![dict exists $start $name]} {
+    continue
+  }
+  if {![dict exists $start $name]} {
+    incr added
+  } else {
+    lassign [dict get $start $name] master x y
+    $inst setPlacementStatus PLACED
+    set location [$inst getLocation]
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location eq [list $x $y]} {
+      continue
+    } else {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco cells: $added added, $resized resized, $moved moved; [dict size $touched] nets routed again"
+
+# ROUTE
+global_route -end_incremental
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set covers [cover_macro_pins]
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# SLEW ON EXTRACTED WIRES
+# The nets routed anew show a few slews over the limit that the estimates
+# missed. One repair of slew alone on extracted wires mends them, with every
+# cell locked so that only its new buffers are placed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set design_options [list -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports]
+repair_on_extraction -slew_only -design_args $design_options -extract_args $extraction_options
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+remove_covers $covers
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+supply_check
+
+detailed_route -check_only -output_drc $out/drc.rpt
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set report [open $out/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "violations: $violations after the change"
+if {$violations > 0} {
+  error "the change left $violations routing violations"
+}
+save_stage 11_eco
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing {*}$extraction_options
+report_check_types -max_slew -violators -digits 1 > $out/slew_after.rpt
+report_stage
