@@ -11,13 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The top's own rows get the slice's rails and M5 straps, which join the mesh
-# on M8 and M9 directly. The mesh repeats every 25 um, so a bump grid of 50 um
-# lands on a strap of its own rail at every bump.
+# on M8 and M9 directly. The M9 mesh repeats every 25 um, so a bump grid of
+# 50 um lands on a strap of its own rail at every bump.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch -offset 1.08 -spacing 0.384
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $core_m8_pitch -offset 6.25 -spacing [expr {$core_m8_pitch / 2.0 - $mesh_width}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,19 +39,14 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
-# The descriptor queue's memory in the north-east corner lies beyond the last
-# M9 strap of VSS, and the core pitch left it 3% of static drop. It gets dense
-# M5 straps of its own, tied to its M4 pins and to the M8 mesh, as the slice's
-# register files do. Each M4 crossing takes one row of cuts and an M4 pad of
-# the cut's height: the pin's full 96 nm is four times the minimum width,
-# which the deck forbids (M4.W.3).
+# Both memories get dense M5 straps of their own, tied to their M4 pins and
+# to the M8 mesh, as the slice's register files do. Each M4 crossing takes one
+# row of cuts and an M4 pad of the cut's height: the pin's full 96 nm is four
+# times the minimum width, which the deck forbids (M4.W.3).
 define_pdn_grid -name dense_memories -voltage_domains CORE -macro -cells $dense_grid_masters -halo $macro_halo
 add_pdn_stripe -grid dense_memories -layer M5 -width $strap_width_m5 -pitch $macro_strap_pitch -offset $macro_strap_offset -spacing 0.384
 add_pdn_connect -grid dense_memories -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid dense_memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
-
-define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 
 pdngen
 trim_supply_pads M4

@@ -32,10 +32,21 @@ set slice_sites {
 set grid_layers {M5 M8 M9}
 set strap_pitch 10.8
 set strap_width_m5 0.216
-set mesh_pitch 25.0
 set mesh_width 1.6
 set slice_strap_width_m7 0.544
-set dense_grid_masters {fakeram_256x64}
+
+# The M9 mesh and the slices' M8 straps repeat every 25 um, so a bump grid of
+# 50 um lands on a strap of its own rail at every bump.
+set mesh_pitch 25.0
+
+# The M8 mesh repeats every 12.5 um: at 25 um a 47 um memory lay under two
+# straps of one rail and one of the other, and VSS over the query table's
+# memory took all its current through a single strap. M8 carries no signals.
+set core_m8_pitch 12.5
+
+# Both memories get dense M5 straps: the core's 10.8 um pitch left three
+# straps a rail over the query table's 33 um memory.
+set dense_grid_masters {fakeram_256x64 fakeram7_64x256}
 set macro_strap_pitch 2.16
 set macro_strap_offset 0.54
 
