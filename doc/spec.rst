@@ -634,18 +634,26 @@ Floorplan
 Slice size
 ~~~~~~~~~~
 
+The plan first assumed 24,000 cells at about 0.16 um2 per slice and 14,000
+for the top's own logic. The first synthesis (R01) gave about 30,000 and
+22,500, since every ASAP7 flop is a DFFHQN with an inverter on its output.
+The sizes below follow the synthesis of the frozen RTL (commit 64f7949).
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Derivation
      - Area (um2)
-   * - Standard cells
-     - 24,000 cells at about 0.16 um2
-     - 3,800
-   * - After scan, clock tree and repair
-     - about +20%
-     - 4,600
+   * - Standard cells after synthesis
+     - 29,814 cells, 8,803 of them flops
+     - 4,514
+   * - With scan flops
+     - flops swapped for SDFH at the floorplan
+     - 5,321
+   * - After clock tree, repair and hold buffers
+     - about +21% (``area_growth`` 1.21)
+     - 6,440
    * - Stream buffers
      - 4 x 33.25 x 46.80
      - 6,224
@@ -656,13 +664,15 @@ Slice size
      - 6,224 + 562
      - 6,786
    * - Core at 53%
-     - 4,600 / 0.53 + 6,786
-     - about 15,500
+     - 6,440 / 0.53 + 6,786, on whole rows at 1.3:1
+     - 19,021 (157.25 x 120.96 um)
+   * - Outline
+     - core and a 2.16 um margin on each side
+     - 20,241 (161.57 x 125.28 um)
 
 Utilization is standard-cell area (taps included, fill and decap excluded)
-over core area less macro area, measured on the routed database. At 1.3:1 a
-core of 15,500 um2 is 142 x 109 um. The cell count is an estimate until the
-first synthesis replaces it.
+over core area less macro area, measured on the routed database. The routed
+slice (R05, layout S7) holds 6,405 um2 of cells at 52.4%.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -711,9 +721,14 @@ north). Slice 0 is north-west, 1 north-east, 2 south-east and 3 south-west,
 so the ring and the scan chains run in a U and cross the middle of the spine
 only twice. The channel between the two slices of a row is at most 12 um.
 
-* Width: 2 x 142 + 12 = 296 um of slices, with about 100 um at each end,
-  about 500 um in all.
-* Height: 2 x 109 um of slices plus a spine of about 30 um, about 250 um.
+* Height: 2 x 125.28 um of slice outlines and a spine of 30.24 um give a core
+  280.80 um high.
+* Width: at 2:1 the core is 561.60 um wide. Two slices of 161.57 um and a
+  channel of 10.80 um leave 114.05 um at each end for the end blocks.
+* With a 2.16 um margin the outline is 565.92 x 285.12 um, 161,354 um2.
+
+The first plan, from the estimated slice of 142 x 109 um, gave about
+500 x 250 um.
 * The dispatcher, the query table and the top's ring node and core registers
   fill the west end beside the AXI input pins. The query table is placed MY
   with its pins facing east.
@@ -967,9 +982,9 @@ A0 closes with the base margins. B0 raises hold uncertainty to 10 ps and
 cuts max transition to 65 ps, on the routed A0 database of the slice master
 and of the top, one script each.
 
-* The ECO only adds buffers and resizes cells, adding or moving at most 3% of
-  standard cells per level (about 720 in a slice of 24,000 and 420 at a top
-  of 14,000).
+* The ECO only adds buffers and resizes cells, adding, resizing or moving at
+  most 3% of the routed A0 standard cells per level (1,227 of 40,913 in the
+  slice and 1,406 of 46,877 at the top, taps and fill not counted).
 * Logic, macros, pins, outline and the clock tree stay frozen, and each level
   is proved equivalent to the frozen RTL. Setup WNS at SS stays at zero.
 * Because the ECO may not touch the tree, the A0 clock nets at both levels,
@@ -1003,7 +1018,7 @@ counts made before synthesis, and are estimates until measured:
 * every macro timing figure (clock-to-output, setup, hold) and the paths
   through macros,
 * macro power and every IR figure that uses it,
-* cell counts, cell area, the slice and top outlines and the spine width,
+* cell area after the clock tree and repair, on which the outlines rest,
 * the slice's timing as the top sees it through the slice's Liberty.
 
 Measured results are kept with the runs and in the README, not here.

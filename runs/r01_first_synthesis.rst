@@ -58,9 +58,10 @@ Every ASAP7 flop here is a DFFHQN with an inverter on its output, so the count
 carries about one extra cell per register that the plan's cell size did not
 foresee. We keep ``LANES`` = 2. It is nearest the plan by standard-cell area,
 and it is the only value that keeps the specification's 26 SRAMs and 8 points
-per cycle. The locked sign-off limits plan 48,000 cells for the slice and
-28,000 for the top's own logic, so both levels sit well inside the bound that
-the sign-off command applies (1.5 times the planned size).
+per cycle. The sign-off limits set the ceiling of the size check at 48,000 cells for
+the slice and 28,000 for the top's own logic (synthesized cells at most 1.5
+times that figure), so both levels sit well inside it; the planned sizes are
+in the specification.
 
 What changed after this run
 ---------------------------
