@@ -515,6 +515,11 @@ gated clock.
      - 1, 1, 5, 5
      - scan
 
+Each ``scan_out`` bit is defined only while ``scan_en`` is 1. In function it
+follows the last flop of its chain, a data register that a reset may leave
+unknown, and the chip must not use it. The same holds for the top's
+``scan_out``.
+
 .. list-table:: ``disp_hdr`` on the first beat
    :header-rows: 1
 

@@ -35,7 +35,6 @@ module four_state_slice_probe
       four_state_tb.judge($sformatf("%m.ring_out_write"), $isunknown(ring_out_write));
       four_state_tb.judge($sformatf("%m.ring_out_ack"), $isunknown(ring_out_ack));
       four_state_tb.judge($sformatf("%m.core_clk_req"), $isunknown(core_clk_req));
-      four_state_tb.judge($sformatf("%m.scan_out"), $isunknown(scan_out));
     end
   end
 

@@ -117,7 +117,6 @@ module four_state_tb;
       judge("ring_out_valid", $isunknown(ring_out_valid));
       judge("ring_out_write", $isunknown(ring_out_write));
       judge("ring_out_ack", $isunknown(ring_out_ack));
-      judge("scan_out", $isunknown(scan_out));
     end
   end
 
