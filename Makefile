@@ -219,6 +219,14 @@ tsf_top-b0: $(BUILD_DIR)/tsf_top/layout_b0/final.def
 b0: tsf_slice-b0
 	$(MAKE) tsf_top-b0
 
+# BUMP SOURCES
+# The top's supplies are fed at bump positions on its M9 straps. The sign-off
+# file is written again from the routed DEF, and committed, whenever the top's
+# M9 mesh moves.
+.PHONY: bumps
+bumps: $(BUILD_DIR)/tsf_top/layout/final.def
+	$(PYTHON_EXE) scripts/bump_sources.py --def $< > signoff/tsf_top_bumps.toml
+
 # FLOORPLAN AND SCAN CHECK
 # It reads the latest placed database of each level that has one.
 CHECK_STAGE ?= 6_detail_place
