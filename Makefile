@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 
 -include tools/tools.mk
 -include $(wildcard scripts/*.mk)
