@@ -234,13 +234,17 @@ A row slot holds the timestamp in bits 127:64 and the value in bits 63:0.
      - 0
 
 Rows of one lane leave in decode order, and the lane's trailer follows its
-last row. Nothing else about order between lanes is promised. Tags are issued
-0, 1, ... 255, 0, ... in input order.
+last row. The rows of one slice leave in the order in which the slice sent them,
+which follows the round robin of its row FIFO (see `Slice ports`_). Nothing
+else about order between lanes is promised. Tags are issued 0, 1, ... 255, 0,
+... in input order.
 
 Output only backpressures when ``m_axis_tready`` is low or a slice has more
 than one row a cycle to send. When both lanes of a slice pass every point,
 that slice delivers one row per cycle, so a whole-block query runs at one
-point per cycle per slice.
+point per cycle per slice. Markers and block starts take some of those cycles,
+and over a run of such blocks of 250 points or more the rate is at least 95% of
+one point per cycle per slice.
 
 Latency: from the cycle that accepts a block's last beat to the cycle that
 shows its first row on ``m_axis_tvalid`` is at most ``24 + k`` cycles, where
@@ -545,6 +549,11 @@ on ``disp_*`` to the cycle in which its first row is on ``row_valid`` is at
 most 12 cycles, when its lane was idle at the block's first beat, no other
 block is decoding in the slice, point 0 passes and the slice holds a row
 credit.
+
+The row FIFO serves the lanes round robin. An entry (row or marker) at the
+head of a lane's share of the FIFO waits for at most ``LANES - 1`` entries of
+other lanes, so while every lane has entries waiting, the slice sends one of
+each lane in turn.
 
 A block is dispatched to a lane only while the dispatcher holds a credit for
 it. Each lane starts with two credits, one per stream buffer. The lane returns

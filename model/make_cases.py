@@ -596,6 +596,34 @@ def make_malformed():
         except ValueError:
             continue
         run.add_block(good(), 0)
+
+    # LENGTH ERRORS BEHIND LONG BLOCKS
+    # The bench drains before these. Eight long blocks then take one idle lane each, and eight packets
+    # with length errors wait in the lanes' other buffers, so each lane ends a long block with an
+    # error block ready behind it. Every point of both passes the query. The last point of every
+    # other long block has a value code with L + M > 64, so that block ends on a failure found after
+    # its last point has left the decoder.
+    behind = len(run.blocks)
+    for index in range(m.LANES * m.SLICES):
+        if index % 2:
+            run.add_block(workload_packet(run, 0, m.PRED_ALL, base, 1.0, points=(300, 400), bpp=(20, 40)), 0)
+            continue
+        points = rng.randint(300, 400)
+        times, values, codes = workload_points(rng, points + 1, base, m.PRED_ALL, 1.0, 0.3)
+        ts = m.encode_timestamps(times)
+        vs = m.encode_values(values[:points], codes[:points])
+        vs.put(0b11, 2)
+        vs.put(20, 5)
+        vs.put(50, 6)
+        vs.put(rng.getrandbits(50), 50)
+        run.add_block(bits_packet(run, (rng.getrandbits(32), 0, m.PRED_ALL, points + 1), ts, vs, "zeros", "zeros"), 0)
+    for index in range(m.LANES * m.SLICES):
+        packet = workload_packet(run, 0, m.PRED_ALL, base, 1.0, points=(20, 60), bpp=(8, 64))
+        if index % 2:
+            run.add_block(packet[:-1], 0)
+        else:
+            run.add_block(packet + [rng.getrandbits(256)], 0)
+    run.params = [behind]
     return run
 
 

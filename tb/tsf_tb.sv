@@ -22,6 +22,7 @@ module tsf_tb;
   localparam int GATE_IDLE = 200;        // well beyond the slice gate's hold after its last credit
   localparam int TAG_HOLD = 3000;        // more than 256 short blocks take to enter at a beat a cycle
   localparam int TAGS = 256;
+  localparam int PASS_ALL_RATE = 950;    // points per 1000 cycles per slice on whole blocks
 
   // TOP REGISTERS
   localparam logic [11:0] R_ID = 12'h000;
@@ -206,6 +207,15 @@ module tsf_tb;
   bit          in_reset = 1'b0;
   int          current_tag = 0;
   longint      reset_start_cycle = 0;
+
+  // ROUND ROBIN STATE
+  // Rows of each slice from the release of a held output, up to its first trailer.
+  localparam int TURN_ROWS = 64;         // rows checked past the ones sent before the release
+  localparam int TURN_LEAD = ROW_CREDITS + 2;  // merger FIFO, output register and skid register
+  bit          turn_record = 1'b0;
+  int          turn_count [SLICES];
+  int          turn_lane [SLICES][TURN_LEAD + TURN_ROWS];
+  bit          turn_closed [SLICES];
 
   // DRIVER STATE
   bit          drive_first = 1'b0;
@@ -406,7 +416,13 @@ module tsf_tb;
             end else if (user[0]) begin
               trailers++;
               check_trailer(lane, slot);
+              if (turn_record)
+                turn_closed[lane / LANES] = 1'b1;
             end else begin
+              if (turn_record && !turn_closed[lane / LANES] && turn_count[lane / LANES] < TURN_LEAD + TURN_ROWS) begin
+                turn_lane[lane / LANES][turn_count[lane / LANES]] = lane % LANES;
+                turn_count[lane / LANES]++;
+              end
               if (slice_rows[lane / LANES])
                 fail($sformatf("two rows of slice %0d in one beat", lane / LANES));
               slice_rows[lane / LANES] = 1'b1;
@@ -662,6 +678,48 @@ module tsf_tb;
     $display("INFO ring burst of nine packets in %0d ring cycles", cycles);
   endtask
 
+  // A core-register read, then a SCRATCH write to the same stop two ring cycles later. The stop still
+  // holds the read, so it must drop the write: only the read returns and SCRATCH keeps its value.
+  task automatic ring_overlap(input int hop, input logic [11:0] register, input logic [31:0] expected,
+                              input logic [31:0] scratch);
+    int waited;
+
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b0;
+    ring_in_ack = 1'b0;
+    ring_in_addr = {4'(hop), register};
+    ring_in_data = $urandom;
+    ring_got = 1'b0;
+    ring_waiting = 1'b1;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b1;
+    ring_in_addr = {4'(hop), R_SCRATCH};
+    ring_in_data = ~scratch;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = $urandom;
+    ring_in_addr = 16'($urandom);
+    waited = 0;
+    while (!ring_got && ring_waiting && waited < RING_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    ring_waiting = 1'b0;
+    if (!ring_got)
+      fail($sformatf("hop %0d: read of register %03h with a second packet behind it did not return", hop, register));
+    else if (ring_got_ack !== 1'b1 || ring_got_write !== 1'b0 || ring_got_addr !== {4'h0, register} || ring_got_data !== expected)
+      fail($sformatf("hop %0d: read of register %03h with a second packet behind it returned ack %0d write %0d addr %04h data %08h, expected data %08h",
+                     hop, register, ring_got_ack, ring_got_write, ring_got_addr, ring_got_data, expected));
+
+    // the monitor fails any packet that returns now
+    repeat (2 * SLICES + 20) @(negedge ring_clk);
+    ring_expect(hop, R_SCRATCH, scratch, $sformatf("hop %0d SCRATCH after a packet that its stop should have dropped", hop));
+  endtask
+
   task automatic stage_query(input int index);
     for (int word = 0; word < 8; word++)
       ring_write(0, R_STAGE + 12'(word), query_mem[index][32 * word +: 32]);
@@ -765,7 +823,7 @@ module tsf_tb;
   endtask
 
   // MEASUREMENT
-  task automatic report_rate(input string name, input int first, input int last);
+  task automatic report_rate(input string name, input int first, input int last, output longint rate);
     longint points;
     longint cycles;
 
@@ -773,11 +831,13 @@ module tsf_tb;
     for (int block = first; block < last; block++)
       points += block_points(block);
     cycles = block_header_cycle[last] - block_header_cycle[first];
+    rate = 0;
     if (cycles <= 0) begin
       fail($sformatf("%s window has no length", name));
       return;
     end
-    $display("FIGURE %s %0d", name, points * 1000 / cycles);
+    rate = points * 1000 / cycles;
+    $display("FIGURE %s %0d", name, rate);
     $display("FIGURE %s_window_start_ns %0.1f", name, block_header_time[first]);
     $display("FIGURE %s_window_end_ns %0.1f", name, block_header_time[last]);
     $display("INFO %s: %0d points of blocks %0d to %0d in %0d cycles", name, points, first, last - 1, cycles);
@@ -799,10 +859,12 @@ module tsf_tb;
 
   // TESTS
   task automatic run_workload();
+    longint rate;
+
     write_initial_queries();
     send_range(0, int'(info[1]) - 1);
     drain("workload");
-    report_rate("points_per_kcycle", int'(info[5]), int'(info[6]));
+    report_rate("points_per_kcycle", int'(info[5]), int'(info[6]), rate);
     $display("FIGURE lanes_per_slice %0d", LANES);
   endtask
 
@@ -832,16 +894,37 @@ module tsf_tb;
     drain(test);
   endtask
 
+  // The second part starts from a drained design, so that each lane gets one long block and a block
+  // with a length error behind it, which must end with no rows. Short gaps in m_axis_tready let the
+  // long blocks' markers wait while the error blocks are already buffered.
+  task automatic run_malformed();
+    int behind;
+
+    behind = int'(info[5]);
+    write_initial_queries();
+    send_range(0, behind - 1);
+    drain("malformed");
+    ready_mode = 3;
+    send_range(behind, int'(info[1]) - 1);
+    drain("length errors behind long blocks");
+    ready_mode = 0;
+    check_lanes_used(behind, int'(info[1]), 2, "length errors behind long blocks");
+  endtask
+
   task automatic run_codes();
     run_sequence();
     check_lanes_used(int'(info[5]), int'(info[6]), 2, "long timestamp streams");
   endtask
 
   task automatic run_pass_all();
+    longint rate;
+
     write_initial_queries();
     send_range(0, int'(info[1]) - 1);
     drain("pass_all");
-    report_rate("pass_all_points_per_kcycle", int'(info[5]), int'(info[6]));
+    report_rate("pass_all_points_per_kcycle", int'(info[5]), int'(info[6]), rate);
+    if (rate < PASS_ALL_RATE * SLICES)
+      fail($sformatf("whole blocks ran at %0d points per 1000 cycles, below %0d per slice", rate, PASS_ALL_RATE));
   endtask
 
   task automatic run_backpressure();
@@ -891,9 +974,16 @@ module tsf_tb;
     repeat (FULL_CYCLES) @(negedge clk);
     if (trailers_out != trailers_before)
       fail("a trailer left while m_axis_tready was low");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      turn_count[slice] = 0;
+      turn_closed[slice] = 1'b0;
+    end
+    turn_record = 1'b1;
     ready_mode = 0;
     drain("blocks behind full row FIFOs");
+    turn_record = 1'b0;
     check_slices_used(full, finish, 2, "full row FIFOs");
+    check_turns(full, finish);
 
     // output held while more blocks than tags arrive, then released in short random gaps
     ready_mode = 2;
@@ -918,6 +1008,51 @@ module tsf_tb;
     drain("blocks past every tag");
     ready_mode = 0;
     check_slices_used(finish, wrap, 8, "blocks past every tag");
+  endtask
+
+  // Every lane's share of its row FIFO was full at the release. The rows that the slice sent before it
+  // may all come from one lane, but from the first row of another lane on, the slice must send its
+  // lanes' rows in turn.
+  task automatic check_turns(input int first, input int last);
+    int blocks [GLOBAL_LANES];
+
+    for (int lane = 0; lane < GLOBAL_LANES; lane++)
+      blocks[lane] = 0;
+    for (int block = first; block < last; block++)
+      if (block_lane[block] >= 0)
+        blocks[block_lane[block]]++;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bit lanes_used;
+      int lead;
+
+      lanes_used = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (blocks[slice * LANES + lane] == 0) begin
+          fail($sformatf("round robin: lane %0d of slice %0d took no block, the case needs every lane", lane, slice));
+          lanes_used = 1'b0;
+        end
+      if (!lanes_used)
+        continue;
+      lead = 1;
+      while (lead < turn_count[slice] && turn_lane[slice][lead] == turn_lane[slice][0])
+        lead++;
+      if (lead > TURN_LEAD) begin
+        fail($sformatf("round robin: slice %0d sent %0d rows of lane %0d after the release before one of another lane",
+                       slice, lead - TURN_LEAD, turn_lane[slice][0]));
+        continue;
+      end
+      if (turn_count[slice] < lead + TURN_ROWS) begin
+        fail($sformatf("round robin: slice %0d sent %0d rows before its first trailer, the check needs %0d",
+                       slice, turn_count[slice], lead + TURN_ROWS));
+        continue;
+      end
+      for (int row = lead + 1; row < lead + TURN_ROWS; row++)
+        if (turn_lane[slice][row] != (turn_lane[slice][row - 1] + 1) % LANES) begin
+          fail($sformatf("round robin: slice %0d row %0d after the release is from lane %0d after one from lane %0d, while every lane had rows waiting",
+                         slice, row, turn_lane[slice][row], turn_lane[slice][row - 1]));
+          break;
+        end
+    end
   endtask
 
   // A slice with fewer blocks than asked for did not have the case exercised.
@@ -1039,6 +1174,11 @@ module tsf_tb;
       if (hop > 0)
         ring_expect(hop, R_CORE_SCRATCH, core_scratch[hop], $sformatf("hop %0d CORE_SCRATCH", hop));
     end
+
+    // a second packet while a stop holds one
+    ring_overlap(0, R_BLOCKS_IN, 32'(blocks_in), scratch[0]);
+    for (int hop = 1; hop <= SLICES; hop++)
+      ring_overlap(hop, R_CORE_SCRATCH, core_scratch[hop], scratch[hop]);
 
     // unmapped registers
     foreach (unmapped_top[k]) begin
@@ -1320,7 +1460,7 @@ module tsf_tb;
       "workload": run_workload();
       "idle": run_idle();
       "codes": run_codes();
-      "malformed": run_sequence();
+      "malformed": run_malformed();
       "pass_all": run_pass_all();
       "backpressure": run_backpressure();
       "query": run_query();
