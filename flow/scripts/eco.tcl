@@ -2,31 +2,36 @@ source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/eco.tcl
 
 # B0 CONSTRAINTS
-# The routed A0 database under the B0 constraints of every mode that the
-# layout repairs in, each at both corners.
+# The routed A0 database under the B0 constraints of sign-off's modes, each
+# at both corners. As in A0, the modes read for slew alone come in only for
+# the last repair, since they time the test controls as data.
 set ::clock_tree_built 1
 read_kit {SS FF}
 read_db $::env(IN)
 
+proc read_b0_modes {modes} {
+  global level
+  set first [expr {[llength [sta::scenes]] == 2}]
+  foreach mode $modes {
+    set_mode $mode
+    set file [expr {$mode eq "flow" ? "${level}_b0.sdc" : "${level}_b0_$mode.sdc"}]
+    read_constraints [file join [file dirname $::env(SDC)] $file]
+    if {$first} {
+      set first 0
+      continue
+    }
+    foreach corner {SS FF} {
+      define_scene [string tolower $corner]_$mode -mode $mode -liberty [dict get $::corner_libraries $corner]
+    }
+  }
+  set_propagated_clock [all_clocks]
+}
+
 set modes $signoff_modes
-if {[info exists slew_repair_modes]} {
-  lappend modes {*}$slew_repair_modes
-}
-foreach mode $modes {
-  set_mode $mode
-  set file [expr {$mode eq "flow" ? "${level}_b0.sdc" : "${level}_b0_$mode.sdc"}]
-  read_constraints [file join [file dirname $::env(SDC)] $file]
-  if {$mode eq [lindex $modes 0]} {
-    continue
-  }
-  foreach corner {SS FF} {
-    define_scene [string tolower $corner]_$mode -mode $mode -liberty [dict get $::corner_libraries $corner]
-  }
-}
+read_b0_modes $modes
 set_mode [lindex $modes 0]
 set_wire_values
 set_cell_limits
-set_propagated_clock [all_clocks]
 
 # FROZEN
 # Logic, macros, pins, outline and the clock tree stay as A0 left them: the
@@ -75,7 +80,9 @@ foreach inst [$block getInsts] {
 # way changes one cell a net, while the limit is held lower by the ECO's
 # margin. Cells of the clock tree are left alone.
 proc next_size {cell} {
-  regexp {_ASAP7_75t_(\w+)$} [get_name $cell] -> flavour
+  if {![regexp {_ASAP7_75t_(\w+)$} [get_name $cell] -> flavour]} {
+    return ""
+  }
   set area [get_property $cell area]
   set best ""
   foreach other [sta::find_equiv_cells $cell] {
@@ -224,8 +231,14 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # SLEW ON EXTRACTED WIRES
 # The nets routed anew show a few slews over the limit that the estimates
-# missed. One repair of slew alone on extracted wires mends them, with every
-# cell locked so that only its new buffers are placed.
+# missed. One repair of slew alone on extracted wires mends them, in the
+# modes for slew too, with every cell locked so that only its new buffers are
+# placed.
+if {[info exists slew_repair_modes]} {
+  read_b0_modes $slew_repair_modes
+  lappend modes {*}$slew_repair_modes
+  set_mode [lindex $modes 0]
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
