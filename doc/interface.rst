@@ -234,10 +234,13 @@ A row slot holds the timestamp in bits 127:64 and the value in bits 63:0.
      - 0
 
 Rows of one lane leave in decode order, and the lane's trailer follows its
-last row. The rows of one slice leave in the order in which the slice sent them,
-which follows the round robin of its row FIFO (see `Slice ports`_). Nothing
-else about order between lanes is promised. Tags are issued 0, 1, ... 255, 0,
-... in input order.
+last row. The rows of one slice leave in the order in which the slice sent
+them, which follows the round robin of its row FIFO (see `Slice ports`_). A
+beat carries one trailer at most, and the slices take that slot in turn. Once
+a trailer of slice *s* has left, a trailer that waits at the head of another
+slice's merger input FIFO, with its descriptor read, leaves before the next
+trailer of slice *s*. Nothing else about order between lanes is promised.
+Tags are issued 0, 1, ... 255, 0, ... in input order.
 
 Output only backpressures when ``m_axis_tready`` is low or a slice has more
 than one row a cycle to send. When both lanes of a slice pass every point,

@@ -333,6 +333,7 @@ def evaluate_packet(beats, entry):
     value_beats = header["value_beats"]
     rows = []
     first_passes = False
+    first_pass = None
     length_ok = (ts_beats != 0 and value_beats != 0 and len(beats) <= MAX_BEATS
                  and len(beats) == 1 + ts_beats + value_beats)
     if not length_ok:
@@ -357,6 +358,8 @@ def evaluate_packet(beats, entry):
         for index in range(good):
             if point_passes(times[index], values[index], entry, header["predicate"]):
                 rows.append((times[index], values[index]))
+                if first_pass is None:
+                    first_pass = index
                 if index == 0:
                     first_passes = True
     return {
@@ -364,6 +367,7 @@ def evaluate_packet(beats, entry):
         "status": status,
         "rows": rows,
         "first_passes": first_passes,
+        "first_pass": first_pass,
         "trailer": trailer_bits(header, 0, len(rows), status),
     }
 

@@ -9,7 +9,8 @@ module tsf_tb;
   localparam int MAX_BLOCKS = 2048;
   localparam int MAX_ROWS = 65536;
   localparam int LANE_ROWS = 8192;
-  localparam int LATENCY_LIMIT = 24;
+  localparam int LATENCY_LIMIT = 24;     // plus the index of the block's first passing point
+  localparam int NO_PASS = 16'hFFFF;
   localparam int READY_LIMIT = 40;       // clk cycles from rst_n rising to s_axis_tready
   localparam int RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
@@ -22,6 +23,7 @@ module tsf_tb;
   localparam int GATE_IDLE = 200;        // well beyond the slice gate's hold after its last credit
   localparam int TAG_HOLD = 3000;        // more than 256 short blocks take to enter at a beat a cycle
   localparam int TAGS = 256;
+  localparam int TRAILER_PERIOD = 10;    // output cycles per ready cycle while trailers of every slice wait
   localparam int PASS_ALL_RATE = 950;    // points per 1000 cycles per slice on whole blocks
 
   // TOP REGISTERS
@@ -125,7 +127,7 @@ module tsf_tb;
 
   // CASE DATA
   logic [259:0] beat_mem [MAX_BEATS];    // tlast, data
-  logic [191:0] block_mem [MAX_BLOCKS];  // flags, row offset, beats, first beat, trailer
+  logic [191:0] block_mem [MAX_BLOCKS];  // first passing point, row offset, beats, first beat, trailer
   logic [127:0] row_mem [MAX_ROWS];
   logic [255:0] query_mem [128];         // entries, then their alternates
   logic [31:0]  info [64];
@@ -146,7 +148,7 @@ module tsf_tb;
   endfunction
 
   function automatic int block_row_offset(int block);
-    return int'(block_mem[block][183:160]);
+    return int'(block_mem[block][175:160]);
   endfunction
 
   function automatic int block_passed(int block);
@@ -157,8 +159,9 @@ module tsf_tb;
     return int'(block_mem[block][60:48]);
   endfunction
 
-  function automatic bit block_first_passes(int block);
-    return block_mem[block][184];
+  // index of the block's first passing point, NO_PASS when it passes none
+  function automatic int block_first_pass(int block);
+    return int'(block_mem[block][191:176]);
   endfunction
 
   task automatic fail(input string message);
@@ -216,6 +219,9 @@ module tsf_tb;
   int          turn_count [SLICES];
   int          turn_lane [SLICES][TURN_LEAD + TURN_ROWS];
   bit          turn_closed [SLICES];
+  bit          trailer_record = 1'b0;
+  int          trailer_count = 0;
+  int          trailer_slice [MAX_BLOCKS];
 
   // DRIVER STATE
   bit          drive_first = 1'b0;
@@ -224,7 +230,7 @@ module tsf_tb;
   int          drive_expect = 0;
   bit          stop_input = 1'b0;
   int          input_gap_percent = 0;
-  int          ready_mode = 0;        // 0 high, 1 random long gaps, 2 low, 3 random short gaps
+  int          ready_mode = 0;        // 0 high, 1 random long gaps, 2 low, 3 random short gaps, 4 one cycle a period
   int          ready_count = 0;
 
   task automatic clear_scoreboard();
@@ -298,17 +304,17 @@ module tsf_tb;
       end
     end
 
-    // latency of a block that qualifies
-    if (expected_rows > 0 && lane_count[lane] > 0 && block_first_passes(block)
+    // latency of a block that qualifies, less the points decoded before its first row
+    if (expected_rows > 0 && lane_count[lane] > 0 && block_first_pass(block) != NO_PASS
         && lane_last_trailer_cycle[lane] < tag_header_cycle[tag]
         && lane_ready_low_at_first[lane] < tag_last_cycle[tag]) begin
-      latency = lane_first_row_cycle[lane] - tag_last_cycle[tag];
+      latency = lane_first_row_cycle[lane] - tag_last_cycle[tag] - block_first_pass(block);
       latency_blocks++;
       if (latency > latency_max)
         latency_max = int'(latency);
       latency_check: assert (latency <= LATENCY_LIMIT)
-        else fail($sformatf("lane %0d block %0d: %0d cycles from last input beat to first row, limit %0d",
-                            lane, block, latency, LATENCY_LIMIT));
+        else fail($sformatf("lane %0d block %0d: first row %0d cycles after the last input beat, limit %0d + %0d",
+                            lane, block, latency + block_first_pass(block), LATENCY_LIMIT, block_first_pass(block)));
     end
 
     // counters
@@ -416,6 +422,10 @@ module tsf_tb;
             end else if (user[0]) begin
               trailers++;
               check_trailer(lane, slot);
+              if (trailer_record) begin
+                trailer_slice[trailer_count] = lane / LANES;
+                trailer_count++;
+              end
               if (turn_record)
                 turn_closed[lane / LANES] = 1'b1;
             end else begin
@@ -455,6 +465,9 @@ module tsf_tb;
       m_axis_tready = 1'b1;
     end else if (ready_mode == 2) begin
       m_axis_tready = 1'b0;
+    end else if (ready_mode == 4) begin
+      ready_count = (ready_count + 1) % TRAILER_PERIOD;
+      m_axis_tready = ready_count == 0;
     end else if (ready_count > 0) begin
       ready_count--;
     end else begin
@@ -933,6 +946,7 @@ module tsf_tb;
     int full;
     int finish;
     int wrap;
+    int empty;
     int trailers_before;
     int open_most;
 
@@ -941,6 +955,7 @@ module tsf_tb;
     full = int'(info[7]);
     finish = int'(info[8]);
     wrap = int'(info[9]);
+    empty = int'(info[10]);
     ready_mode = 1;
     input_gap_percent = 20;
     write_initial_queries();
@@ -1008,6 +1023,53 @@ module tsf_tb;
     drain("blocks past every tag");
     ready_mode = 0;
     check_slices_used(finish, wrap, 8, "blocks past every tag");
+
+    // output held while every lane ends blocks without rows, then taking a beat every few cycles
+    ready_mode = 2;
+    trailers_before = trailers_out;
+    send_range(wrap, empty - 1);
+    repeat (FULL_CYCLES) @(negedge clk);
+    if (trailers_out != trailers_before)
+      fail("a trailer left while m_axis_tready was low");
+    trailer_count = 0;
+    trailer_record = 1'b1;
+    ready_mode = 4;
+    drain("trailers of every slice waiting");
+    ready_mode = 0;
+    trailer_record = 1'b0;
+    check_slices_used(wrap, empty, 8, "trailers of every slice waiting");
+    check_trailer_turns();
+  endtask
+
+  // While every slice still has trailers waiting, the merger must take them from the slices in turn.
+  task automatic check_trailer_turns();
+    int left [SLICES];
+    bit all_waiting;
+    int checked;
+
+    for (int slice = 0; slice < SLICES; slice++)
+      left[slice] = 0;
+    for (int index = 0; index < trailer_count; index++)
+      left[trailer_slice[index]]++;
+    checked = 0;
+    for (int index = 0; index + 1 < trailer_count; index++) begin
+      left[trailer_slice[index]]--;
+      all_waiting = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++)
+        if (left[slice] == 0)
+          all_waiting = 1'b0;
+      if (!all_waiting)
+        break;
+      if (trailer_slice[index + 1] != (trailer_slice[index] + 1) % SLICES) begin
+        fail($sformatf("trailer %0d from slice %0d follows one from slice %0d, while every slice had trailers waiting",
+                       index + 1, trailer_slice[index + 1], trailer_slice[index]));
+        break;
+      end
+      checked++;
+    end
+    if (checked < 4 * SLICES)
+      fail($sformatf("only %0d trailers left while every slice had trailers waiting, the case needs %0d", checked, 4 * SLICES));
+    $display("INFO %0d of %0d trailers checked for their slice's turn", checked, trailer_count);
   endtask
 
   // Every lane's share of its row FIFO was full at the release. The rows that the slice sent before it
