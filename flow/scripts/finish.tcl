@@ -47,7 +47,13 @@ set_max_transition 65 [current_design]
 with_output_to_variable limits {report_check_types -max_slew -violators}
 set slow_nets [dict create]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $limits] {
-  dict set slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+  set objects [get_pins -quiet $pin]
+  if {$objects eq ""} {
+    set objects [get_ports -quiet $pin]
+  }
+  foreach net [get_nets -quiet -of_objects $objects] {
+    dict set slow_nets [get_full_name $net] 1
+  }
 }
 set cells 0
 set cell_area 0.0
