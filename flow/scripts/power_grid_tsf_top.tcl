@@ -30,11 +30,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # The slices' M6 supply pins are joined through M7 and M8 straps of their own
-# under the M9 mesh. A via stack from M6 straight to M9 leaves M7 pads as wide
-# as the M9 strap, over the deck's 640 nm limit, and its V6 cuts too close.
+# under the M9 mesh. Sign-off applies a slice's current at the middle of each
+# pin strap, so each rail has an M7 strap beside the slice's centre line, the
+# two paired 0.94 um apart and repeated every 25 um, and the M8 straps repeat
+# every 12.5 um to keep each M7 run short. A via stack from M6 straight to M9
+# leaves M7 pads as wide as the M9 strap, over the deck's 640 nm limit, and
+# its V6 cuts too close.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tsf_slice
-add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width_m7 -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $slice_strap_width_m7}]
-add_pdn_stripe -grid slices -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width_m7 -pitch $mesh_pitch -offset $slice_pair_offset -spacing $slice_pair_spacing
+add_pdn_stripe -grid slices -layer M8 -width $mesh_width -pitch $core_m8_pitch -offset 6.25 -spacing [expr {$core_m8_pitch / 2.0 - $mesh_width}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114

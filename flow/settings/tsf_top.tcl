@@ -35,6 +35,11 @@ set strap_width_m5 0.216
 set mesh_width 1.6
 set slice_strap_width_m7 0.544
 
+# The slice's pin straps run from 2.16 to 159.41 um, centred at 80.78 um. The
+# slices' M7 pairs straddle that line, one strap of each rail 0.47 um from it.
+set slice_pair_offset 5.31
+set slice_pair_spacing 0.396
+
 # The M9 mesh and the slices' M8 straps repeat every 25 um, so a bump grid of
 # 50 um lands on a strap of its own rail at every bump.
 set mesh_pitch 25.0
