@@ -1,1 +1,4 @@
 # PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/lost_row_credit.patch"
+fails = "bench:run/test=pass_all"
