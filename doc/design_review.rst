@@ -44,7 +44,11 @@ First review
      - The row bus is credit based, with a merger input FIFO of 8 rows per
        slice, sized to the credit round trip.
      - ``test=backpressure`` (long random ``m_axis_tready`` gaps, checked row
-       for row) and an assertion that no merger FIFO overflows.
+       for row) and an assertion that no merger FIFO overflows. The planted
+       fault ``lost_row_credit`` (the slice drops a credit that follows
+       another) fails ``test=pass_all``, whose whole-block rate falls to 503
+       points per 1000 cycles against 3,800, and the latency bound in
+       ``test=backpressure`` (run R08).
    * - R3
      - The slice gate closed when the core reset was released, before the
        release had crossed the spine. The slice stayed in reset, dropped the
@@ -53,7 +57,11 @@ First review
      - The gate stays on for 32 cycles after the release, longer than the
        reset's path, and ``s_axis_tready`` rises only after that.
      - ``test=reset_core`` (reset at its minimum length, then a block in the
-       first accepted cycle), on RTL and on the netlists.
+       first accepted cycle), on RTL and on the netlists. The planted fault
+       ``gate_closes_at_reset_release`` is caught by no test (run R08): the
+       gate's start term releases a slice left in reset on the edge before
+       the one that takes its first beat, so no port changes. It is listed as
+       open.
    * - R4
      - In ``shift`` the slice gates' enables come from flops that are shifting
        too, so slice segments shift on some edges only and every chain
@@ -142,8 +150,9 @@ Second review
        the slice's credit register.
      - ``test=backpressure``, with the output stalled while every slice sends
        its last rows and markers on all eight row credits, then idle past the
-       gate's hold, then a new block to each lane. The case has not been seen
-       to fail on a gate that closes early.
+       gate's hold, then a new block to each lane. The planted fault
+       ``gate_before_credits`` (the gate ignores owed credits) fails it, with
+       two blocks left without a trailer (run R08).
    * - S2
      - A ring reset alone cannot clear the core half of a gated slice's
        crossing, because nothing turns its clock on.
@@ -153,7 +162,13 @@ Second review
        handshake is four-phase and its core half returns to idle while
        clocked. The ring reset's minimum length counts this.
      - ``test=reset_ring`` (ring reset alone in each cycle of a core-register
-       access, then an access right after).
+       access, then an access right after). The planted faults
+       ``gate_ignores_ring_reset`` (a ring reset alone no longer holds the
+       gates on) and ``ring_reset_core_half`` (the ring reset no longer clears
+       a stop's core half) are caught by the four-state check of the
+       synthesized netlists, which finds ``core_clk_req`` or ``ring_out_*`` of
+       a slice unknown (run R08). ``test=reset_ring`` passes with either,
+       because in two states the core half returns to idle by itself.
    * - S3
      - Clock nets that end A0 between 65 and 90 ps cannot be repaired in B0,
        because the ECO may not touch the tree.
@@ -184,4 +199,7 @@ Second review
        crossing completes, a stop holding a packet drops others, and an
        access during a core reset waits and completes after the reset.
      - ``test=query`` (eight staging words and a commit back to back, as fast
-       as the protocol allows, then the entry checked).
+       as the protocol allows, then the entry checked), and ``test=ring``,
+       which sends a second packet to each stop while it holds a core-register
+       read. The planted fault ``second_ring_packet`` (a busy stop accepts the
+       second packet) fails ``test=ring`` (run R08).

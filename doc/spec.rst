@@ -436,6 +436,17 @@ its last marker. The reset term exists so that the released core reset
 crosses the spine while the slice is clocked, and so that a ring reset alone
 can clear the core half of a gated slice's crossing.
 
+The gate closes within two cycles after the last of these terms ends (the
+enable register and the gate's latch), and the idle power target rests on
+that. A gate that stays open longer changes no port, because an idle slice
+holds its state, so only the idle power figure shows it. A gate that closes
+at the core reset's release also changes no port in this design. The slice
+then holds its boundary reset register at 0 until the start term or
+``core_clk_req`` opens the gate. The first edge releases it, and the next
+edge takes the first dispatch beat, so the beat is kept with no cycle to
+spare. A crossing request passes the stop's two-flop synchronizer first. The
+reset term keeps the slice from resting on that margin.
+
 Every clock gate, those that synthesis infers included, has its test enable
 (SE) tied to ``test_mode`` of its level.
 
