@@ -34,7 +34,8 @@ First review
        independent. Whole-block passing is a stated limit of one point per
        cycle per slice.
      - ``test=workload`` with the top's sustained-throughput goal, and
-       ``test=pass_all``, which records the whole-block rate.
+       ``test=pass_all``, which records the whole-block rate and fails below
+       95% of one point per cycle per slice.
    * - R2
      - A ready dropped by the merger crosses the spine bank and the slice
        register, so the slice keeps sending for two or three cycles and rows
