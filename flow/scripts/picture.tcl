@@ -13,4 +13,5 @@ if {[llength $block_masters] > 0} {
   read_lef $::env(BLOCK_LEF)
 }
 read_def $::env(DEF)
-save_image -resolution 0.25 $::env(PNG)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(PNG)
