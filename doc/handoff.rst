@@ -117,8 +117,11 @@ run, or while it was gathered, is not handed off until it has a new run.
 Results for the hand-off note
 -----------------------------
 
-The figures below come from the signed-off runs of each revision and are
-entered when those runs exist.
+The cursor loops are timed by the layout flow's own extraction of the
+routed database, at SS with OCV and the 33 ps setup uncertainty, on the same
+DEF that each sign-off run judged (slice S7 in A0, the slice's ECO layout in
+B0). The sign-off runs' setup reports list their worst paths, none of which
+is a cursor loop, so their WNS bounds the loops from below.
 
 .. list-table:: Cursor loop slack at SS with extracted parasitics
    :header-rows: 1
@@ -128,13 +131,17 @@ entered when those runs exist.
      - B0
      - Run
    * - Timestamp decoder cursor loop
-     - \-
-     - \-
-     - \-
+     - +120.8 ps
+     - +120.8 ps
+     - flow finish and ECO stages, R05 S7 and R11 (rebuilt in R12)
    * - Value decoder cursor loop
-     - \-
-     - \-
-     - \-
+     - +97.2 ps
+     - +97.2 ps
+     - flow finish and ECO stages, R05 S7 and R11 (rebuilt in R12)
+
+The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
+B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
+whose origin changed.
 
 .. list-table:: Cells that the B0 ECO changed, against 3% of each level's standard cells
    :header-rows: 1
@@ -147,19 +154,19 @@ entered when those runs exist.
      - 3% cap
      - Run
    * - ``tsf_slice``
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 651
+     - 548
+     - 0
+     - 1,199
+     - 1,227 (of 40,913)
+     - R11, rebuilt in R12
    * - ``tsf_top``
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 102
+     - 91
+     - 25
+     - 218
+     - 1,392 (of 46,405)
+     - R12 (ECO on T7)
 
 Not run or estimated
 --------------------
