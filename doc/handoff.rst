@@ -117,27 +117,34 @@ run, or while it was gathered, is not handed off until it has a new run.
 Results for the hand-off note
 -----------------------------
 
-The cursor loops are timed by the layout flow's own extraction of the
-routed database, at SS with OCV and the 33 ps setup uncertainty, on the same
-DEF that each sign-off run judged (slice S7 in A0, the slice's ECO layout in
-B0). The sign-off runs' setup reports list their worst paths, none of which
-is a cursor loop, so their WNS bounds the loops from below.
+Sign-off's setup report at SS lists the five worst paths of each path group. In
+the slice's ``clk`` group one of them ends on the value decoder's cursor, so
+that is the loop's sign-off slack; no timestamp cursor path is among them, so
+its slack is at least that of the fifth path. The layout flow's own figures,
+from its extraction of the same routed database, are given beside them.
 
 .. list-table:: Cursor loop slack at SS with extracted parasitics
    :header-rows: 1
 
    * - Path
-     - A0
-     - B0
-     - Run
+     - A0, sign-off
+     - B0, sign-off
+     - A0, flow
+     - B0, flow
    * - Timestamp decoder cursor loop
+     - at least +109.5 ps
+     - at least +109.3 ps
      - +120.8 ps
      - +120.8 ps
-     - flow finish and ECO stages, R05 S7 and R11 (rebuilt in R12)
    * - Value decoder cursor loop
+     - +109.5 ps
+     - +109.3 ps
      - +97.2 ps
      - +97.2 ps
-     - flow finish and ECO stages, R05 S7 and R11 (rebuilt in R12)
+
+The sign-off figures come from the slice's whole runs of R12 (``tsf_slice``
+on S7 and ``tsf_slice_b0`` on the slice's ECO layout), the flow figures from
+the finish and ECO stages of the same layouts.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one

@@ -26,6 +26,33 @@ tsf_slice,setup_slack_ns,0.091842
 tsf_slice,synth_cells,29808
 tsf_slice,timed_endpoints,38072
 tsf_slice,wire_length_um,319497
+tsf_slice_b0,bench_cycles,15544
+tsf_slice_b0,bench_idle_end_ns,16501
+tsf_slice_b0,bench_idle_start_ns,3157.5
+tsf_slice_b0,bench_lanes_per_slice,2
+tsf_slice_b0,bench_latency_blocks,9
+tsf_slice_b0,bench_latency_max,20
+tsf_slice_b0,bench_pass_all_points_per_kcycle,3923
+tsf_slice_b0,bench_pass_all_points_per_kcycle_window_end_ns,8806.5
+tsf_slice_b0,bench_pass_all_points_per_kcycle_window_start_ns,5426
+tsf_slice_b0,bench_points_per_kcycle,7981
+tsf_slice_b0,bench_points_per_kcycle_window_end_ns,16002.2
+tsf_slice_b0,bench_points_per_kcycle_window_start_ns,10279.9
+tsf_slice_b0,bench_ring_reset_sweep_commits,16
+tsf_slice_b0,bench_ring_reset_sweep_tries,40
+tsf_slice_b0,cell_area_um2,6399.92
+tsf_slice_b0,core_area_um2,19020.7
+tsf_slice_b0,die_area_um2,20241.2
+tsf_slice_b0,excepted_endpoints,396
+tsf_slice_b0,exceptions,6
+tsf_slice_b0,hold_slack_ns,0.002057
+tsf_slice_b0,max_delays_ns,11.111
+tsf_slice_b0,period_ns,1.111
+tsf_slice_b0,power_mw,39.0923
+tsf_slice_b0,setup_slack_ns,0.090206
+tsf_slice_b0,synth_cells,29808
+tsf_slice_b0,timed_endpoints,38072
+tsf_slice_b0,wire_length_um,320979
 tsf_top,bench_cycles,15544
 tsf_top,bench_idle_end_ns,16501
 tsf_top,bench_idle_start_ns,3157.5
