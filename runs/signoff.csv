@@ -3,8 +3,8 @@ tsf_slice,bench_cycles,15544
 tsf_slice,bench_idle_end_ns,16501
 tsf_slice,bench_idle_start_ns,3157.5
 tsf_slice,bench_lanes_per_slice,2
-tsf_slice,bench_latency_blocks,7
-tsf_slice,bench_latency_max,19
+tsf_slice,bench_latency_blocks,9
+tsf_slice,bench_latency_max,20
 tsf_slice,bench_pass_all_points_per_kcycle,3923
 tsf_slice,bench_pass_all_points_per_kcycle_window_end_ns,8806.5
 tsf_slice,bench_pass_all_points_per_kcycle_window_start_ns,5426
