@@ -11,14 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The top's own rows get the slice's rails and M5 straps, which join the mesh
-# on M8 and M9 directly. The M9 mesh repeats every 25 um, so a bump grid of
-# 50 um lands on a strap of its own rail at every bump.
+# on M8 and M9 directly.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch -offset 1.08 -spacing 0.384
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $core_m8_pitch -offset 6.25 -spacing [expr {$core_m8_pitch / 2.0 - $mesh_width}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 6.25 -spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+# A VDD strap that would fall off the core's west edge is left out, and its
+# pattern starts at the VSS strap 25 um east of it.
+for {set strap 0} {$strap < $m9_bundle} {incr strap} {
+  set centre [expr {$m9_first_centre + ($strap - ($m9_bundle - 1) / 2.0) * $m9_bundle_step - $core_margin}]
+  set first POWER
+  if {$centre < $mesh_width} {
+    set centre [expr {$centre + $m9_pitch / 2.0}]
+    set first GROUND
+  }
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $m9_pitch -offset $centre -spacing [expr {$m9_pitch / 2.0 - $mesh_width}] -starts_with $first
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -34,12 +43,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # pin strap, so each rail has an M7 strap beside the slice's centre line, the
 # two paired 0.94 um apart and repeated every 25 um, and the M8 straps repeat
 # every 12.5 um to keep each M7 run short. A via stack from M6 straight to M9
-# leaves M7 pads as wide as the M9 strap, over the deck's 640 nm limit, and
-# its V6 cuts too close.
+# leaves M7 pads as wide as the M9 strap, over the deck's 640 nm limit. The
+# V6 cuts stand 80 nm apart both ways, which keeps the deck's 45 nm spacing
+# and puts 21 cuts where each pin strap meets its M7 strap, against six at
+# 0.34 um across.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tsf_slice
 add_pdn_stripe -grid slices -layer M7 -width $slice_strap_width_m7 -pitch $mesh_pitch -offset $slice_pair_offset -spacing $slice_pair_spacing
 add_pdn_stripe -grid slices -layer M8 -width $mesh_width -pitch $core_m8_pitch -offset 6.25 -spacing [expr {$core_m8_pitch / 2.0 - $mesh_width}]
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 

@@ -40,9 +40,22 @@ set slice_strap_width_m7 0.544
 set slice_pair_offset 5.31
 set slice_pair_spacing 0.396
 
-# The M9 mesh and the slices' M8 straps repeat every 25 um, so a bump grid of
-# 50 um lands on a strap of its own rail at every bump.
+# The slices' M7 pairs repeat every 25 um.
 set mesh_pitch 25.0
+
+# Each rail's M9 is a bundle of five straps 3.9 um apart every 50 um, the
+# rails 25 um apart, and a bump of 16 um sits over the middle of each bundle
+# and covers all five. With straps every 25 um and bumps on every other one,
+# a slice's current ran up to 25 um along M8 to the nearest bumped strap.
+# The slices' centre lines are 172.37 um apart, so bundles centred at 7.92 um
+# plus multiples of 25 um put VDD's bumps within 11.5 um and VSS's within
+# 14.1 um of both lines. The pad of the west VDD column would overhang the
+# die, so that column has no bump. The deck allows M9 at most 2 um wide, and
+# the grid generator drops a strap that lies within about 2.2 um of another.
+set m9_pitch 50.0
+set m9_bundle 5
+set m9_bundle_step 3.9
+set m9_first_centre 7.92
 
 # The M8 mesh repeats every 12.5 um: at 25 um a 47 um memory lay under two
 # straps of one rail and one of the other, and VSS over the query table's
