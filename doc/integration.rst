@@ -164,6 +164,14 @@ Power
 * Supplies are ``VDD`` and ``VSS``. The top carries its mesh on M8 and M9
   and takes its supply from bumps above the block. The slices' grids join the
   top's inside the block.
+* The block's analysis places the bumps of each rail on a 50 um grid with
+  16 um pads, the rails 25 um apart in both directions. From the block's
+  lower-left corner, VDD bumps sit at x = 57.92 um and y = 27.15 um plus
+  multiples of 50 um, VSS bumps at x = 32.92 um and y = 52.15 um plus
+  multiples of 50 um. Each column lies
+  over a bundle of five M9 straps of its rail. The chip's bump map must put
+  a bump of the right rail over every bundle, or the block's IR figures do
+  not hold.
 * Signals stay on M1 to M7. The chip routes nothing over the block.
 * The block's share of the static IR budget is 3% of the supply, from the
   bump positions that the top's analysis takes as sources to every cell (2%

@@ -840,7 +840,14 @@ Power
   macros' M4 supply stripes.
 * The top has its own rails and M5/M6 straps in the spine and the ends, and a
   mesh on M8 and M9 fed from bump positions given as power sources. It joins
-  each slice's M6 pins by via stacks from the M8 mesh over the slice.
+  each slice's M6 pins by M7 straps beside the slice's centre line and M8
+  straps over the slice.
+* The bumps of each rail lie on a 50 um grid, the rails 25 um apart in both
+  directions, with 16 um pads. Each rail's M9 is a bundle of five straps
+  under each column of its bumps, placed so that both rails' bumps lie
+  within 14.1 um of the slices' centre lines, where the slices draw their
+  current. ``signoff/tsf_top_bumps.toml`` lists the feed points, and a pad
+  that would overhang the die is left out.
 * The 3% static IR budget is split 2% for the top (14 mV at the typical
   0.7 V) and 1% for a slice (7 mV), because the drops of the two levels add.
 * The top's IR analysis draws each slice's own full-load power at the slice's
