@@ -180,7 +180,8 @@ Second review
      - Both trees are built to 50 ps in the clock tree stage (R05, R06). The
        ECO count check (``make check-reports REPORT_STAGE=routed``) lists the
        clock nets between 65 and 90 ps apart on the routed, extracted A0
-       databases, and finds none at either level (S7 and T7, run R12).
+       databases, and finds none at either level (S7 and T7, run R12; S7
+       and T8, R13).
    * - S4
      - The top's IR check has no load for the four slices, so it passes
        without its main current.
@@ -188,10 +189,10 @@ Second review
      - The top's IR analysis draws each slice's own full-load power at its M6
        pins. The sign-off command takes a hardened block's own run's power by
        default, and the top's run must show it.
-     - The top's IR runs of R10 and R12 report each slice at its own run's
-       39.06 mW, and the top's total as 179 mW, of which the slices draw
-       156 mW. The top's drop stays over its 2% share (4.17% on VDD on T7,
-       ``signoff/pending``).
+     - The top's IR runs of R10, R12 and R13 report each slice at its own
+       run's 39.06 mW, and the top's total as 179 mW, of which the slices
+       draw 156 mW. The top's drop stays over its 2% share (2.58% on VSS on
+       T8, R13, ``signoff/pending``).
    * - S5
      - The ring has no way to hold off its sender while a crossing is busy,
        so a second packet can overrun a stop.
