@@ -223,6 +223,20 @@ foreach net [dict values $touched] {
 }
 puts "eco cells: $added added, $resized resized, $moved moved; [dict size $touched] nets routed again"
 
+# WIDE NETS
+if {[llength $eco_wide_nets] > 0} {
+  create_ndr -name eco_wide -width $eco_wide_width -spacing $eco_wide_spacing
+  set rule [$block findNonDefaultRule eco_wide]
+  foreach name $eco_wide_nets {
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "wide nets: [llength $eco_wide_nets] routed again at $eco_wide_width"
+}
+
 # ROUTE
 global_route -end_incremental
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers

@@ -11,3 +11,16 @@ set eco_scan_buffer BUFx2_ASAP7_75t_R
 # read A0's worst hold within 1 ps of the flow, and the base margin of 5 ps
 # padded 45 port paths of the shift mode that B0 passes as they stand.
 set eco_hold_margin 2
+
+# The top's scan outputs run 127 um on M7 over slice 3 to their pins on the
+# south edge, where no buffer can stand. Sign-off's extraction of the first
+# top ECO read their slew 2 to 14 ps over 65 ps at the pins (up to 79 ps on
+# scan_out[2]) where the flow's read at most 68 ps, so the ECO lays them on
+# M7 at 0.16 um, the layer's next allowed width, for a fifth of the
+# resistance.
+set eco_wide_nets [dict get {
+  tsf_slice {}
+  tsf_top {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
+} $level]
+set eco_wide_width {M7 0.16}
+set eco_wide_spacing {M7 0.064}
