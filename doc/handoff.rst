@@ -142,9 +142,10 @@ from its extraction of the same routed database, are given beside them.
      - +97.2 ps
      - +97.2 ps
 
-The sign-off figures come from the slice's whole runs of R12 (``tsf_slice``
-on S7 and ``tsf_slice_b0`` on the slice's ECO layout), the flow figures from
-the finish and ECO stages of the same layouts.
+The sign-off figures come from the slice's whole runs on commit 574c0a4
+(R13, ``tsf_slice`` on S7 and ``tsf_slice_b0`` on the slice's ECO layout),
+which equal those of R12, and the flow figures from the finish and ECO
+stages of the same layouts.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
@@ -168,12 +169,12 @@ whose origin changed.
      - 1,227 (of 40,913)
      - R11, rebuilt in R12
    * - ``tsf_top``
-     - 102
-     - 91
-     - 25
-     - 218
-     - 1,392 (of 46,405)
-     - R12 (ECO on T7)
+     - 98
+     - 89
+     - 23
+     - 210
+     - 1,392 (of 46,423)
+     - R13 (ECO on T8)
 
 Not run or estimated
 --------------------
@@ -193,6 +194,8 @@ Not run or estimated
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
-* B0 has not been built, so no B0 view exists yet.
-* The top's A0 layout has had no whole sign-off run since its last rebuild,
-  so its hand-off stops at the check of the sign-off record.
+* The top is not signed off in either revision. Its views come from layout
+  T8 and its B0 ECO. Their whole runs gave SIGNOFF OPEN in A0, with the
+  static IR drop over the top's 2%, and SIGNOFF FAIL in B0, with the same
+  drop and one pin at 65.02 ps against the 65 ps transition limit (R13). The IR figures assume the bump positions of
+  the integration notes.

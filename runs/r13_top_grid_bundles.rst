@@ -157,10 +157,109 @@ Timing and the ECO on T8
      - +87.8 ps, +7.1 ps
    * - B0 ECO, cells added, resized, moved (``make check-eco-size``)
      - 102, 91, 25: 218 of 1,392
-     - 106, 89, 23: 218 of 1,392
+     - 106, 89, 23: 218 of 1,392 (first ECO); 98, 89, 23: 210 of 1,392
+       (with the wide scan outputs, commit 293c289)
+
+Whole sign-off runs
+-------------------
+
+Each run is ``signoff run signoff/NAME.toml -j 8 --record`` in a clean
+checkout of the commit named, reading the build folder of this session. The
+figures went into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit, layout
+     - Verdict
+     - Not passed
+   * - ``tsf_slice``
+     - 574c0a4, S7
+     - SIGNOFF PASS, 29 passed
+     - \-
+   * - ``tsf_slice_b0``
+     - 574c0a4, slice B0
+     - SIGNOFF PASS, 29 passed
+     - \-
+   * - ``tsf_top``
+     - 822ffc1, T8
+     - SIGNOFF OPEN, 28 passed
+     - ir and faults, both pending
+   * - ``tsf_top_b0``, first
+     - 822ffc1, top B0 on T8
+     - SIGNOFF FAIL, 28 passed
+     - electrical (failed), ir (pending)
+   * - ``tsf_top_b0``
+     - 293c289, top B0 on T8 with wide scan outputs
+     - SIGNOFF FAIL, 28 passed
+     - electrical (failed), ir (pending)
+
+.. code-block:: text
+
+   tsf_top on T8:
+   PASS  drc          3 of 3 items passed, 1659 s
+   PASS  lvs          7 of 7 items passed, 993 s
+   PASS  slack        36 of 36 items passed, 1790 s
+   PASS  electrical   13 of 13 items passed, 1790 s
+   OPEN  ir           0 of 2 items passed, 2414 s
+   OPEN  faults       4 of 5 items passed, 160 s
+           fail gate_closes_at_reset_release: no item of bench:run/test=reset_core went from pass to fail
+   SIGNOFF OPEN tsf_top (not signed off): 28 passed; open: ir, faults; not applicable: frozen, antenna, rebuilt, record
+
+   tsf_top_b0, first run:
+   FAIL  electrical   7 of 13 items passed, 2344 s
+           fail slew/func/SS: 3 pins over; worst scan_out[2] 0.07918 ns (at most 0.065), scan_out[4] 0.07076 ns (at most 0.065)
+
+   tsf_top_b0, on 293c289:
+   FAIL  electrical   11 of 13 items passed, 1818 s
+           fail slew/func/SS: 1 pins over; worst load_slew27031/A 0.06502 ns (at most 0.065)
+   PASS  drc          3 of 3 items passed, 1690 s
+   PASS  slack        36 of 36 items passed, 1819 s
+   SIGNOFF FAIL tsf_top_b0 (not signed off): 28 passed; failed: electrical; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The first B0 run failed on the top's scan outputs. Their pins lie on the
+south edge under slice 3, and their drivers in the spine, so each net runs
+127 um on M7 over the slice, where no buffer can stand. The ECO's own
+extraction read scan_out[4] at 68.3 ps before and within the limit after its
+repair, and the others below it, where sign-off read 79.2 ps on scan_out[2],
+70.8 ps on scan_out[4] and 67.4 ps on scan_out[1]. In A0, with its 90 ps
+limit, scan_out[4] was the worst pin at 89.6 ps. The ECO now routes these
+five nets anew on M7 at 0.16 um, the layer's next allowed width, for a fifth
+of the wire's resistance (commit 293c289). The slice's B0 layout is
+unchanged by it. In the second B0 run the scan outputs pass, and one
+other pin fails: the input of an ECO buffer, load_slew27031/A, at 65.02 ps
+at SS against 65 ps. There was no time for another ECO and whole run in this
+session, so it is listed in ``signoff/pending`` after the run.
+
+Own checks
+----------
+
+``make own-checks REVISION=A0`` ran on S7 and T8 with four threads a tool
+session, and passed. ``make own-checks REVISION=B0`` on the first top B0
+failed in its flat timing, whose flip-flop skew at SS is 100.47 ps against
+100 ps, and the rest of its report checks were run with ``make -k``; they
+passed. On the final top B0, with the wide scan outputs, the same checks were
+run again with ``make -k``: scan shift and four-state pass, the flip-flop
+skew at SS is 101.68 ps and fails, and every other report check passes. The
+figures are in the README's table, and the skew
+is in ``signoff/pending``.
+
+Hand-off
+--------
+
+``make handoff REVISION=A0`` and ``make handoff REVISION=B0`` ran after the
+whole runs and wrote 13 files for each level and revision under
+``build/handoff/``, each plain SDC passing its read-back check.
 
 Not run or not checked
 ----------------------
+
+* ``make signoff`` was not run as one command. Its steps were run one by one:
+  the layouts from an empty build folder, each configuration's whole run and
+  each revision's own checks.
+* The slice configurations were not run again with ``--release``, and the
+  top's were not, since the top has open items.
 
 * The grid generator drops an M9 strap that lies within about 2.2 um of
   another, though the LEF asks 1.0 um. We found this by its output and did

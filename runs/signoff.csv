@@ -81,3 +81,31 @@ tsf_top,sustained_pct,99.7625
 tsf_top,synth_cells,22485
 tsf_top,timed_endpoints,43264
 tsf_top,wire_length_um,630964
+tsf_top_b0,bench_cycles,15544
+tsf_top_b0,bench_idle_end_ns,16501
+tsf_top_b0,bench_idle_start_ns,3157.5
+tsf_top_b0,bench_lanes_per_slice,2
+tsf_top_b0,bench_latency_blocks,9
+tsf_top_b0,bench_latency_max,20
+tsf_top_b0,bench_pass_all_points_per_kcycle,3923
+tsf_top_b0,bench_pass_all_points_per_kcycle_window_end_ns,8806.5
+tsf_top_b0,bench_pass_all_points_per_kcycle_window_start_ns,5426
+tsf_top_b0,bench_points_per_kcycle,7981
+tsf_top_b0,bench_points_per_kcycle_window_end_ns,16002.2
+tsf_top_b0,bench_points_per_kcycle_window_start_ns,10279.9
+tsf_top_b0,bench_ring_reset_sweep_commits,16
+tsf_top_b0,bench_ring_reset_sweep_tries,40
+tsf_top_b0,cell_area_um2,7050.73
+tsf_top_b0,core_area_um2,157697
+tsf_top_b0,die_area_um2,161355
+tsf_top_b0,excepted_endpoints,1364
+tsf_top_b0,exceptions,8
+tsf_top_b0,hold_slack_ns,0.006044
+tsf_top_b0,max_delays_ns,11.111
+tsf_top_b0,period_ns,1.111
+tsf_top_b0,power_mw,179.296
+tsf_top_b0,setup_slack_ns,0.092635
+tsf_top_b0,sustained_pct,99.7625
+tsf_top_b0,synth_cells,22485
+tsf_top_b0,timed_endpoints,43264
+tsf_top_b0,wire_length_um,631106
