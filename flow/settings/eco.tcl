@@ -1,8 +1,15 @@
 # B0 ECO
-# Slew is repaired to B0's 65 ps with 3% kept in hand: with the 10% of A0,
-# the slice's first ECO buffered 1,669 nets, three times the 570 that broke
-# the limit itself, and overran the 3% cap on changed cells.
-set eco_slew_margin 3
+# Slew is repaired to B0's 65 ps with 3% kept in hand at the slice: with the
+# 10% of A0, the slice's first ECO buffered 1,669 nets, three times the 570
+# that broke the limit itself, and overran the 3% cap on changed cells. The
+# top keeps 5%: on its B0 of commit 293c289, sign-off read 65.02 ps at the
+# input of load_slew27031 where the flow's extraction read 62.46 ps, 4% less,
+# under the 3% margin's 63.05 ps. At 5% (61.75 ps) the flow read 63 more
+# pins of that database over the limit, well inside the top's cap.
+set eco_slew_margin [dict get {
+  tsf_slice 3
+  tsf_top 5
+} $level]
 
 # The buffer that takes a scan flop's chain wire off its logic net
 set eco_scan_buffer BUFx2_ASAP7_75t_R
