@@ -18,6 +18,8 @@ slice_views_dir = $(BUILD_DIR)/tsf_slice/abstract$(revision_suffix_$(1))
 # or run leaves the rest to go on, and the target fails unless every
 # configuration gives SIGNOFF PASS and both revisions' own checks pass.
 SIGNOFF_THREADS ?= $(THREADS)
+# Flags for every run, such as --record or --release
+SIGNOFF_FLAGS ?=
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 SIGNOFF_VERDICTS = $(SIGNOFF_DIR)/verdicts
 SIGNOFF_NAMES := tsf_slice tsf_top tsf_slice_b0 tsf_top_b0
@@ -58,7 +60,7 @@ build-tsf_top_b0: build-tsf_top build-tsf_slice_b0
 define run_signoff
 @mkdir -p $(SIGNOFF_VERDICTS)
 @log=$(SIGNOFF_DIR)/$(1).log; \
-signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(1) 2>&1 | tee $$log; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(1) 2>&1 | tee $$log; \
 verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $$log | tail -1); \
 echo "$${verdict:-no verdict, see $$log}" > $(SIGNOFF_VERDICTS)/$(1); \
 case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
