@@ -181,7 +181,7 @@ Second review
        ECO count check (``make check-reports REPORT_STAGE=routed``) lists the
        clock nets between 65 and 90 ps apart on the routed, extracted A0
        databases, and finds none at either level (S7 and T7, run R12; S7
-       and T8, R13).
+       and T8, R13, and with sign-off's extraction in R14).
    * - S4
      - The top's IR check has no load for the four slices, so it passes
        without its main current.

@@ -169,12 +169,12 @@ whose origin changed.
      - 1,227 (of 40,913)
      - R11, rebuilt in R12
    * - ``tsf_top``
-     - 98
-     - 89
-     - 23
-     - 210
+     - 136
+     - 141
+     - 35
+     - 312
      - 1,392 (of 46,423)
-     - R13 (ECO on T8)
+     - R14 (ECO on T8, commit 3c65147)
 
 Not run or estimated
 --------------------
@@ -195,7 +195,7 @@ Not run or estimated
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
 * The top is not signed off in either revision. Its views come from layout
-  T8 and its B0 ECO. Their whole runs gave SIGNOFF OPEN in A0, with the
-  static IR drop over the top's 2%, and SIGNOFF FAIL in B0, with the same
-  drop and one pin at 65.02 ps against the 65 ps transition limit (R13). The IR figures assume the bump positions of
-  the integration notes.
+  T8 and its B0 ECO. Their whole runs give SIGNOFF OPEN, in A0 with the
+  static IR drop over the top's 2% and one planted fault that no test
+  catches, and in B0 with the same drop alone (R14). The IR figures assume
+  the bump positions of the integration notes.
