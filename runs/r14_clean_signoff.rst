@@ -174,6 +174,27 @@ four threads, and judged by the layout's report with the slices' trees.
 
 None was kept, and ``hierarchy_skew`` stays in ``signoff/pending``.
 
+Why B0 adds to the skew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The B0 ECO keeps every clock cell and connection, which sign-off's
+``frozen`` check confirms, but its routing steps lay some clock wires anew.
+Against A0, 60 of the slice's 357 clock nets and 17 of the top's 722 have
+different wires in the final B0 DEFs. The ECO resized 284 of the slice's
+flip-flops and 9 of the top's, and the incremental global route takes the
+wires off every net whose pins changed, the clock nets of those flip-flops
+among them; the detailed router also moves existing wires to make way (on
+the top, the spine's gated root net ``clknet_0__10656_`` gained a 1 um jog
+on M7). The flow's latest register arrival at SS goes from 474.1 to 477.2
+ps, and the flat check's flip-flop skew from 98.14 to 100.82 ps, at the
+spine's column registers.
+
+A trial of the top's ECO that resized no register and kept the clock nets
+out of its own rip-up still left 20 clock nets with new wires (476.6 ps);
+routing the clock nets first (``-first_nets``) changed nothing. It was not
+kept. A B0 that keeps A0's clock wires needs the router to leave those nets
+alone, which we did not find a way to ask for.
+
 Placement and the grid over the slices
 --------------------------------------
 
