@@ -35,10 +35,24 @@ set strap_width_m5 0.216
 set mesh_width 1.6
 set slice_strap_width_m7 0.544
 
-# The slice's pin straps run from 2.16 to 159.41 um, centred at 80.78 um. The
-# slices' M7 pairs straddle that line, one strap of each rail 0.47 um from it.
+# Sign-off's drop analysis joins a slice's supply pins at the middle of each
+# pin strap and draws the slice's whole current there, so each pin strap gets
+# a via stack at its middle: an M7 stub of its own from the pin to an M8
+# strap of its rail beside the pin pair. The pins of a pair lie 0.67 um apart
+# and repeat every 10.8 um, so over the slices each rail has one M8 strap of
+# the deck's full 2 um width a pair, 1 um (the deck's spacing for wide M8)
+# from the other rail's.
+set slice_strap_width_m8 2.0
+set slice_strap_space_m8 1.0
+
+# The slice's pin straps run from 2.16 to 159.41 um, centred at 80.78 um.
+# The slices' M7 pairs join the pin straps along their length, one strap of
+# each rail 0.47 um from the pair's middle. The pair on the centre line gives
+# way to the stubs, which it would short: the pairs stand at 5.31 um and
+# every 25 um from there but for 80.31 um.
 set slice_pair_offset 5.31
 set slice_pair_spacing 0.396
+set slice_centre_pair 3
 
 # The slices' M7 pairs repeat every 25 um.
 set mesh_pitch 25.0
@@ -112,8 +126,12 @@ set slew_repair_modes {flow}
 # The spine is the top's busiest routing: the spine banks sit under the buses
 # of all four slices, and the mesh's M8 strap along its middle drops via
 # stacks that take M6 tracks every 10.8 um. The horizontal layers keep nearly
-# all their tracks there.
-set route_adjustments {M2 0.05 M3 0.2 M4-M7 0.05}
+# all their tracks there, and M4 and M6 keep all of them: each core M5 strap
+# drops a via stack to the rails in every row, whose M4 pads take a track, and
+# with the slices' stubs (layout T9) the spine's horizontal wires crossed the
+# strap at 230.5 um one track over the capacity that 5% on M4 and M6 left,
+# in both routes of the stage, with tracks free.
+set route_adjustments {M2 0.05 M3 0.2 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set pin_layer_macros M4
 set pin_cover_layer M5
 set pin_cover_depth 0.05
