@@ -62,12 +62,13 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 # The slice is laid out through detailed placement and its last netlist is
 # proved against the RTL, and a copy with one gate changed is proved unequal.
 # Each level's sources, bench, coverage and mutants are judged, with the
-# four-state reset check on the RTL, the floorplan and scan shift checks on
-# the placed slice and each check's bad cases, and its constraints at the
-# earliest database it has: the placed slice, the synthesized top (with the
-# slice as its RTL, since it has no views yet).
+# four-state reset check and the slice gate hold check on the RTL, the
+# floorplan and scan shift checks on the placed slice and each check's bad
+# cases, and its constraints at the earliest database it has: the placed
+# slice, the synthesized top (with the slice as its RTL, since it has no
+# views yet).
 CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
-CI_STEPS = ci-bench-tsf_top tool-versions check-four-state-rtl test-four-state ci-place \
+CI_STEPS = ci-bench-tsf_top tool-versions check-four-state-rtl test-four-state check-gate-hold test-gate-hold ci-place \
   test-check-floorplan check-scan-shift-tsf_slice test-scan-shift ci-eq-tsf_slice ci-eq-bad-tsf_slice \
   ci-early-tsf_slice ci-early-tsf_top ci-bench-tsf_slice
 CI_DIR = $(BUILD_DIR)/ci
