@@ -77,7 +77,7 @@ $(addprefix judge-,$(SIGNOFF_NAMES)): judge-%: build-%
 # that REVISION names. Before they run, the databases that they would read
 # are asked for, and the run stops if any of them belongs to the other
 # revision, so that A0's databases are never judged under B0's name.
-OWN_CHECKS := check-scan-shift check-four-state check-reports
+OWN_CHECKS := check-scan-shift check-four-state check-gate-hold check-reports
 own_check_vars = REVISION=$(1) SCAN_STAGE=10_finish REPORT_STAGE=routed
 own_check_inputs = $(foreach level,$(LEVELS),$(call report_def,$(level)) $(call scan_netlist,$(level)))
 

@@ -33,8 +33,36 @@ scan_shift = SIM="$(SIM)" $(PYTHON) scripts/scan_shift.py $(scan_levels_$(1)) --
 
 four_state = SIM="$(SIM)" $(PYTHON) scripts/four_state.py --case $(FOUR_STATE_CASE) --work $(1) $(2)
 
+# run WORK[, PATCH]
+# The RTL is read through designs/tsf_top.json, and a patch is applied to a
+# copy of rtl/ in the work folder.
+gate_hold_models = $(sort $(wildcard tb/models/*.sv))
+gate_hold = work=$(1); rm -rf $$work; mkdir -p $$work; root=; \
+  if [ -n "$(2)" ]; then \
+    cp -r rtl $$work/rtl; \
+    patch -p1 -d $$work -i $(abspath $(2)) > $$work/patch.log 2>&1 \
+      || { cat $$work/patch.log; echo "GATE HOLD FAIL: $(2) does not apply"; exit 1; }; \
+    root=$$work/; \
+  fi; \
+  for file in $(call design_files,tsf_top); do echo $$root$$file; done > $$work/files.f; \
+  printf '%s\n' $(gate_hold_models) scripts/gate_hold_tb.sv >> $$work/files.f; \
+  start=$$(date +%s); \
+  $(SIM) -f $$work/files.f --top gate_hold_tb --seed 1 > $$work/sim.log 2>&1; status=$$?; \
+  grep "^FAIL " $$work/sim.log; \
+  echo "simulation: $$(( $$(date +%s) - start )) s, log $$work/sim.log"; \
+  verdict=$$(grep -E "^GATE HOLD (PASS|FAIL)" $$work/sim.log | tail -1); \
+  if [ -z "$$verdict" ]; then \
+    tail -10 $$work/sim.log; \
+    echo "GATE HOLD FAIL: the simulation ended with exit code $$status and no verdict"; exit 1; \
+  fi; \
+  echo "$$verdict"; \
+  case "$$verdict" in \
+    "GATE HOLD PASS"*) test $$status -eq 0 || { echo "GATE HOLD FAIL: the simulation exited with code $$status"; exit 1; } ;; \
+    *) exit 1 ;; \
+  esac
+
 .PHONY: check-scan-shift check-scan-shift-tsf_slice test-scan-shift check-four-state check-four-state-rtl check-four-state-netlist
-.PHONY: check-four-state-final test-four-state test-four-state-final
+.PHONY: check-four-state-final test-four-state test-four-state-final check-gate-hold test-gate-hold
 
 $(SIM_CELLS): scripts/sim_cells.py
 	$(PYTHON) scripts/sim_cells.py $@
@@ -64,6 +92,9 @@ check-four-state-final: $(SIM_CELLS)
 	$(call four_state,$(FINAL_SIM_DIR)/four_state_final,--cells $(SIM_CELLS) \
 	  --netlist $(call final_netlist,tsf_top) --slice-netlist $(call final_netlist,tsf_slice))
 
+check-gate-hold:
+	@$(call gate_hold,$(SIMCHECKS_DIR)/gate_hold)
+
 # BAD CASES
 # A case is named after what must fail: trace_* and shift_* edit the placed
 # slice netlist, and a four-state patch or netlist edit names the output that
@@ -71,6 +102,7 @@ check-four-state-final: $(SIM_CELLS)
 SCAN_BAD := $(wildcard tests/cases/scan_bad/*.sed)
 FOUR_STATE_BAD := $(wildcard tests/cases/four_state_bad/*.patch)
 FOUR_STATE_FINAL_BAD := $(wildcard tests/cases/four_state_bad/*.sed)
+GATE_HOLD_BAD := tests/faults/gate_closes_at_reset_release.patch
 
 test-scan-shift: $(SIM_CELLS)
 	@test -n "$(SCAN_BAD)" || (echo "no bad scan cases"; exit 1)
@@ -118,3 +150,14 @@ test-four-state-final: $(SIM_CELLS)
 	    echo "$$edit: $$(grep -m 1 "^FAIL $$signal is unknown" $$work.log)"; \
 	  fi; \
 	done
+
+test-gate-hold:
+	@mkdir -p $(SIMCHECKS_DIR)
+	@log=$(SIMCHECKS_DIR)/gate_hold_bad.log; \
+	if ( $(call gate_hold,$(SIMCHECKS_DIR)/gate_hold_bad,$(GATE_HOLD_BAD)) ) > $$log 2>&1; then \
+	  echo "the gate hold check passed $(GATE_HOLD_BAD)"; exit 1; \
+	elif ! grep -q "^GATE HOLD FAIL: [0-9]* samples with a slice gate closed" $$log; then \
+	  echo "the gate hold check failed $(GATE_HOLD_BAD), but not on a closed gate"; tail -5 $$log; exit 1; \
+	else \
+	  echo "$(GATE_HOLD_BAD): $$(grep -m 1 "^GATE HOLD FAIL" $$log)"; \
+	fi

@@ -3,9 +3,14 @@
 patch = "tests/faults/gate_before_credits.patch"
 fails = "bench:run/test=backpressure"
 
+# A slice left in reset by a gate that closes early is released by its first
+# gated edge and changes no port, so only the gate hold check, which reads
+# the clock control's enables, shows it.
 [[fault]]
+name = "gate_closes_at_reset_release"
 patch = "tests/faults/gate_closes_at_reset_release.patch"
-fails = "bench:run/test=reset_core"
+command = "make THREADS=2 check-gate-hold"
+says = "GATE HOLD FAIL"
 
 [[fault]]
 patch = "tests/faults/second_ring_packet.patch"
