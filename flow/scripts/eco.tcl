@@ -71,6 +71,11 @@ foreach inst [$block getInsts] {
   }
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# The tree's cells are locked before any change: on T9 a buffer inserted
+# beside a scan driver pushed a leaf clock buffer 0.108 um aside.
+foreach name [lsort -unique $clock_cells] {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
 
 # SLOW NETS
 # Most of B0's slew misses lie on nets of scan flops, whose chain wire to the
