@@ -14,10 +14,15 @@ set eco_slew_margin [dict get {
 # The buffer that takes a scan flop's chain wire off its logic net
 set eco_scan_buffer BUFx2_ASAP7_75t_R
 
-# Hold is repaired to 2 ps past B0's 10 ps uncertainty. The slice's sign-off
-# read A0's worst hold within 1 ps of the flow, and the base margin of 5 ps
-# padded 45 port paths of the shift mode that B0 passes as they stand.
-set eco_hold_margin 2
+# Hold is repaired to 2 ps past B0's 10 ps uncertainty at the slice, whose
+# sign-off read A0's worst hold within 1 ps of the flow; there the base
+# margin of 5 ps padded 45 port paths of the shift mode that B0 passes as
+# they stand. The top keeps 5 ps: on its B0 of T9 the flow read +2.2 ps at
+# FF where sign-off read -0.33 ps, on a spine scan path.
+set eco_hold_margin [dict get {
+  tsf_slice 2
+  tsf_top 5
+} $level]
 
 # The top's scan outputs run 127 um on M7 over slice 3 to their pins on the
 # south edge, where no buffer can stand. Sign-off's extraction of the first
