@@ -59,10 +59,11 @@ First review
        reset's path, and ``s_axis_tready`` rises only after that.
      - ``test=reset_core`` (reset at its minimum length, then a block in the
        first accepted cycle), on RTL and on the netlists. The planted fault
-       ``gate_closes_at_reset_release`` is caught by no test (run R08): the
-       gate's start term releases a slice left in reset on the edge before
-       the one that takes its first beat, so no port changes. It is listed as
-       open.
+       ``gate_closes_at_reset_release`` changes no port, since the gate's
+       start term releases a slice left in reset on the edge before the one
+       that takes its first beat (run R08). The slice gate hold check
+       (``make check-gate-hold``) reads the gate enables of the top RTL
+       through nine reset cases and catches it (run R15).
    * - R4
      - In ``shift`` the slice gates' enables come from flops that are shifting
        too, so slice segments shift on some edges only and every chain
@@ -191,8 +192,10 @@ Second review
        default, and the top's run must show it.
      - The top's IR runs of R10, R12 and R13 report each slice at its own
        run's 39.06 mW, and the top's total as 179 mW, of which the slices
-       draw 156 mW. The top's drop stays over its 2% share (2.58% on VSS on
-       T8, R13, ``signoff/pending``).
+       draw 156 mW. The top's drop was over its 2% share on T8 (2.58% on
+       VSS, R13). With a via stack at the middle of each pin strap it is
+       1.74% on VDD and 1.66% on VSS on T9 (R15), the slices at 7.1 to
+       10.6 mV.
    * - S5
      - The ring has no way to hold off its sender while a crossing is busy,
        so a second packet can overrun a stop.

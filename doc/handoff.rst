@@ -169,12 +169,12 @@ whose origin changed.
      - 1,227 (of 40,913)
      - R11, rebuilt in R12
    * - ``tsf_top``
-     - 136
-     - 141
-     - 35
-     - 312
-     - 1,392 (of 46,423)
-     - R14 (ECO on T8, commit 3c65147)
+     - 156
+     - 96
+     - 26
+     - 278
+     - 1,329 (of 44,302)
+     - R15 (ECO on T9, commit 3de93e7)
 
 Not run or estimated
 --------------------
@@ -194,8 +194,9 @@ Not run or estimated
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
-* The top is not signed off in either revision. Its views come from layout
-  T8 and its B0 ECO. Their whole runs give SIGNOFF OPEN, in A0 with the
-  static IR drop over the top's 2% and one planted fault that no test
-  catches, and in B0 with the same drop alone (R14). The IR figures assume
-  the bump positions of the integration notes.
+* The top is not signed off in either revision. Its layout is now T9, whose
+  A0 whole run (R15, commit 6b446dd) gave SIGNOFF OPEN on the planted fault
+  alone, which the gate hold check has caught since commit 71c9040. The
+  views that ``make handoff`` gathered in R14 are of T8 and its B0 ECO; it
+  has not been run on T9. The IR figures assume the bump positions of the
+  integration notes.

@@ -166,8 +166,8 @@ Power
   top's inside the block.
 * The block's analysis places the bumps of each rail on a 50 um grid with
   16 um pads, the rails 25 um apart in both directions. From the block's
-  lower-left corner, VDD bumps sit at x = 57.92 um and y = 27.15 um plus
-  multiples of 50 um, VSS bumps at x = 32.92 um and y = 52.15 um plus
+  lower-left corner, VDD bumps sit at x = 57.92 um and y = 26.97 um plus
+  multiples of 50 um, VSS bumps at x = 32.92 um and y = 51.97 um plus
   multiples of 50 um. Each column lies
   over a bundle of five M9 straps of its rail. The chip's bump map must put
   a bump of the right rail over every bundle, or the block's IR figures do
