@@ -343,7 +343,7 @@ the stage that gives the figure.
    * - R15
      - 3de93e7
      - top B0 on T9
-     - ECO with 5 ps hold margin, routed
+     - ECO with 5 ps hold margin, routed; sign-off PASS
      - +102.0
      - 0
      - +4.7

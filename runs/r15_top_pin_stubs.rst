@@ -188,7 +188,21 @@ failed hold by 0.33 ps on one endpoint:
 The flow's extraction read that path at +2.2 ps, within the ECO's hold
 margin of 2 ps. The top's ECO now repairs hold to 5 ps past B0's
 uncertainty, and the slice keeps 2 ps (commit 3de93e7). The run was stopped
-after its slack item.
+after its slack item. The whole run of the new ECO with ``--record`` on
+commit 3de93e7 ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1933 s
+   PASS  slack        36 of 36 items passed, 1934 s
+   PASS  ir           (VDD 1.74%, VSS 1.66%)
+   SIGNOFF PASS tsf_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its setup slack is +109.8 ps, hold +3.0 ps at FF, the worst transition
+63.25 ps (``load_slew21846/A``) and the power 179.3 mW. B0's own checks ran
+before it ended and read the kit's extraction of the top: flat timing
+fails there too, on the flip-flop skew (102.56 ps at SS) and on hold at FF
+(-14.4 ps at the AXI inputs, with B0's 10 ps uncertainty).
 
 .. list-table:: Top B0 ECO on T9 (flow figures, and ``make check-eco-size``)
    :header-rows: 1
