@@ -36,6 +36,39 @@ set_max_transition $cts_max_slew -clock_path [all_clocks]
 set rules [expr {[info exists cts_wide_nets] ? [list -apply_ndr $cts_wide_nets] : {}}]
 clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -buf_list $cts_buffers {*}$rules
 
+# BLOCK CLOCK DELAY
+# The tree reaches a hardened block's clock pin early by the block's latest
+# insertion from its timing view, but the block's registers that exchange
+# data with the top lie at the early end of its own tree. Where the settings
+# ask for it, buffers go between the tree and each block's clock gate, one at
+# a time, until the gate's clock at SS comes later by the given time to
+# within half the last buffer's delay.
+if {[info exists block_clock_delay] && $block_clock_delay > 0} {
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [lsort [insts_of $block_masters]] {
+    set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    set pin [get_pins [$gate getName]/CLK]
+    set start [get_property $pin arrival_max_rise]
+    lassign [$gate getLocation] x y
+    set count 0
+    set delay 0.0
+    set step 0.0
+    while {$block_clock_delay - $delay > $step / 2.0} {
+      if {$count == $block_clock_delay_cells} {
+        error "[$inst getName]: $count cells delay its clock by [format %.1f $delay] ps, short of $block_clock_delay ps"
+      }
+      insert_buffer -buffer_cell $block_clock_delay_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_delay_[incr count] -net_name clock_delay_net
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] - $start - $delay}]
+      set delay [expr {$delay + $step}]
+    }
+    puts [format "block clock delay: %s later by %.1f ps at SS through %d cells" [$inst getName] $delay $count]
+  }
+}
+
 # TIMING AFTER THE TREE
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again now that it is built.

@@ -99,6 +99,25 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # that much earlier.
 set cts_max_slew 50
 set cts_max_skew 30
+# The tree balances each slice's clock pin to the slice's latest insertion
+# from its view (161 ps at SS; the earliest is 125 ps), but the slices'
+# registers that exchange data with the top, such as disp_hdr_q and
+# disp_credit, sit at the early end of the slice's tree. On T9, with the
+# kit's extraction, the flat flip-flop skew at SS was set by the spine's
+# column registers (435.6 ps) launching into slice 3's disp_hdr_q (322.2
+# ps). Moving every slice's clock later in the flat timing session by 0, 10,
+# 20, 30 and 40 ps gave a skew less uncertainty of 99.8, 90.3, 80.8, 71.3
+# and 79.8 ps at SS, where the slices' disp_credit into the spine's
+# lane_credit takes over, and 67.2, 57.7, 50.2, 59.3 and 69.8 ps at FF,
+# whose delays are about 0.6 times SS's. The same move took the flat hold at
+# FF from -5.96 ps to +4.34 ps, since the ports' budgets count from the mean
+# arrival, where the slices' registers are most of the count. So each
+# slice's clock gate is fed 30 ps later at SS. One BUFx4 buffer before slice
+# 0's gate on T9's tree added 21.2 ps at SS in SLVT, 29.6 ps in LVT and 37.9
+# ps in RVT, so the LVT cell serves alone.
+set block_clock_delay 30
+set block_clock_delay_buffer BUFx4_ASAP7_75t_L
+set block_clock_delay_cells 6
 # Only the root nets get double spacing. With the upper half of the tree on
 # wide rules, the gated trunks along the spine's edges took the last tracks
 # there.
