@@ -144,7 +144,7 @@ from its extraction of the same routed database, are given beside them.
 
 The sign-off figures come from the slice's whole runs on commit 574c0a4
 (R13, ``tsf_slice`` on S7 and ``tsf_slice_b0`` on the slice's ECO layout),
-which equal those of R12, and the flow figures from the finish and ECO
+which equal those of R12 and of R16's ``make signoff`` on commit 778082b, and the flow figures from the finish and ECO
 stages of the same layouts.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
@@ -169,12 +169,12 @@ whose origin changed.
      - 1,227 (of 40,913)
      - R11, rebuilt in R12
    * - ``tsf_top``
-     - 156
-     - 96
-     - 26
-     - 278
-     - 1,329 (of 44,302)
-     - R15 (ECO on T9, commit 3de93e7)
+     - 168
+     - 146
+     - 37
+     - 351
+     - 1,389 (of 46,327)
+     - R16 (ECO on T10, commit 778082b)
 
 Not run or estimated
 --------------------
@@ -194,9 +194,8 @@ Not run or estimated
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
-* The top is not signed off in either revision. Its layout is now T9, whose
-  A0 whole run (R15, commit 6b446dd) gave SIGNOFF OPEN on the planted fault
-  alone, which the gate hold check has caught since commit 71c9040. The
-  views that ``make handoff`` gathered in R14 are of T8 and its B0 ECO; it
-  has not been run on T9. The IR figures assume the bump positions of the
-  integration notes.
+* The top A0 is signed off on layout T10 (R16, ``make signoff`` with
+  ``--record`` on commit 778082b). Its B0 sign-off run had not ended when this
+  was written. The views that ``make
+  handoff`` gathered in R14 are of T8 and its B0 ECO. ``make handoff`` has not been run on T10. The IR
+  figures assume the bump positions of the integration notes.

@@ -948,7 +948,16 @@ The slice tree's insertion delay is budgeted at 250 ps at SS. The top's tree
 reaches each slice clock pin (through its gate) early by that amount, so the
 slice's registers see the clock when the top's registers do, within the
 100 ps skew budget. The top is balanced to the latency that the slice's
-timing views give.
+timing views give, whose greatest value is the slice's latest register.
+The slice registers that take data from the top and return it lie at the
+early end of the slice's tree, so each slice's clock gate is then fed
+about 30 ps later at SS through one buffer (layout T10, run R16).
+
+The skew is judged between registers joined by a path, across both levels
+of the flat netlist with extracted parasitics, less the clock uncertainty
+(the flat timing check). The layout's own report with the views' least and
+greatest insertion spans every register, joined or not, and is read as an
+estimate only.
 
 Top ports
 ~~~~~~~~~
