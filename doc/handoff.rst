@@ -197,5 +197,8 @@ Not run or estimated
 * The top A0 is signed off on layout T10 (R16, ``make signoff`` with
   ``--record`` on commit 778082b). Its B0 sign-off run had not ended when this
   was written. The views that ``make
-  handoff`` gathered in R14 are of T8 and its B0 ECO. ``make handoff`` has not been run on T10. The IR
+  handoff`` gathered in R14 are of T8 and its B0 ECO. ``make handoff REVISION=A0`` gathered A0's views
+  on T10 in R16's checkout (13 files a level, each sign-off run's record
+  matching the files that it read, and both plain SDC files a level passing
+  their read-back check); B0's were not gathered when this was written. The IR
   figures assume the bump positions of the integration notes.

@@ -154,7 +154,8 @@ One make signoff
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS="--record --release"`` ran first, in
 a clean checkout of commit 778082b with ``build/`` a link to an empty
-folder. It built both levels of A0 and the B0 ECO of both: the slice's DEF
+folder. It built both levels of A0 and the B0 ECO of both in 16 min
+(00:54 to 01:10): the slice's DEF
 equals S7's (b933017e), its B0 DEF equals 7f707171, and the top's final DEF
 equals the one built beside it in the working checkout (d48aa514). All four
 sign-off runs then stopped at once:
@@ -172,6 +173,7 @@ and ran the four sign-off runs and the own checks:
 
    SIGNOFF PASS tsf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SIGNOFF PASS tsf_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS tsf_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The top A0's run took 1 h 56 min, longer than R15's, since the slices'
 ``--release`` runs below ran beside it until 02:50. Its excerpts:
@@ -294,5 +296,8 @@ Not run or not checked
 
 * No ``--release`` run of either top configuration: the record needs
   T10's figures first.
-* ``make handoff`` was not run on T10.
+* ``make handoff REVISION=A0`` ran in the same checkout after the top's
+  run (1 min 55 s): 13 files a level, each sign-off run's record matching
+  the files that it read, and every plain SDC passing its read-back check.
+  B0's hand-off had not run when this was written.
 * The cause of the added hold buffers on the merger's FIFO was not traced.
