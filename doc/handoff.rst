@@ -195,10 +195,11 @@ Not run or estimated
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
 * The top A0 is signed off on layout T10 (R16, ``make signoff`` with
-  ``--record`` on commit 778082b). Its B0 sign-off run had not ended when this
-  was written. The views that ``make
+  ``--record`` on commit 778082b). Its B0 on T10 is not signed off: the whole run
+  was stopped before it ended (R16). The views that ``make
   handoff`` gathered in R14 are of T8 and its B0 ECO. ``make handoff REVISION=A0`` gathered A0's views
   on T10 in R16's checkout (13 files a level, each sign-off run's record
   matching the files that it read, and both plain SDC files a level passing
-  their read-back check); B0's were not gathered when this was written. The IR
+  their read-back check); B0's were not gathered on T10, since its top has no
+  finished sign-off run. The IR
   figures assume the bump positions of the integration notes.

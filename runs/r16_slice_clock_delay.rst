@@ -175,6 +175,24 @@ and ran the four sign-off runs and the own checks:
    SIGNOFF PASS tsf_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
    SIGNOFF PASS tsf_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The top B0's run started at 03:58 and was stopped at 05:30 with no
+verdict, so that the session could end in time. Its last lines were:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 775 s
+   PASS  power        4 of 4 items passed, 4050 s
+   PASS  drc          3 of 3 items passed, 4198 s
+   PASS  lvs          7 of 7 items passed, 4258 s
+   PASS  electrical   13 of 13 items passed, 5372 s
+   PASS  slack        36 of 36 items passed, 5378 s
+
+22 checks had passed and none had failed. Its timing reports then on disk
+give hold +4.8 ps at FF and the worst transition 63.68 ps at SS
+(``rebuffer5403/A``, limit 65 ps). IR, routing, clocks, sdc, exceptions,
+constrained, levels, goals and record had not ended, so the top B0 is not
+signed off on T10.
+
 The top A0's run took 1 h 56 min, longer than R15's, since the slices'
 ``--release`` runs below ran beside it until 02:50. Its excerpts:
 
@@ -259,9 +277,11 @@ descriptor queue's ``capture_word`` (late). It passes with 1.1 ps to spare
 and did not move with the slices' clocks (91.99 ps with the kit's
 extraction). The scan shift, four-state and gate hold checks pass.
 
-B0's own checks with sign-off's extraction had not run when this was
-written. In the first ``make signoff`` they passed with the kit's
-extraction of the top.
+B0's own checks with sign-off's extraction were not run, since the top
+B0's run did not end. In the first ``make signoff`` they passed with the
+kit's extraction of the top: flip-flop skew 80.32 ps at SS (hold side
+92.58 ps), hold at FF +4.43 ps with B0's 10 ps uncertainty, hold buffers
+5.14%, idle power 11.04%.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -294,10 +314,13 @@ a release run compares with it (cell area moved 3.3%).
 Not run or not checked
 ----------------------
 
-* No ``--release`` run of either top configuration: the record needs
-  T10's figures first.
+* The first ``make signoff`` asked for ``--record`` and ``--release``
+  together, which the sign-off command refuses; the builds that it made
+  were then reused by the second.
 * ``make handoff REVISION=A0`` ran in the same checkout after the top's
   run (1 min 55 s): 13 files a level, each sign-off run's record matching
   the files that it read, and every plain SDC passing its read-back check.
-  B0's hand-off had not run when this was written.
+  B0's hand-off was not run.
+* The top B0's whole run on T10 did not end (above), and no top
+  configuration was run with ``--release``.
 * The cause of the added hold buffers on the merger's FIFO was not traced.
