@@ -95,17 +95,17 @@ tsf_top_b0,bench_points_per_kcycle_window_end_ns,16002.2
 tsf_top_b0,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_top_b0,bench_ring_reset_sweep_commits,16
 tsf_top_b0,bench_ring_reset_sweep_tries,40
-tsf_top_b0,cell_area_um2,6965.06
+tsf_top_b0,cell_area_um2,7188.8
 tsf_top_b0,core_area_um2,157697
 tsf_top_b0,die_area_um2,161355
 tsf_top_b0,excepted_endpoints,1364
 tsf_top_b0,exceptions,8
-tsf_top_b0,hold_slack_ns,0.003039
+tsf_top_b0,hold_slack_ns,0.004816
 tsf_top_b0,max_delays_ns,11.111
 tsf_top_b0,period_ns,1.111
-tsf_top_b0,power_mw,179.29
-tsf_top_b0,setup_slack_ns,0.10976
+tsf_top_b0,power_mw,179.485
+tsf_top_b0,setup_slack_ns,0.110466
 tsf_top_b0,sustained_pct,99.7625
 tsf_top_b0,synth_cells,22485
 tsf_top_b0,timed_endpoints,43264
-tsf_top_b0,wire_length_um,630192
+tsf_top_b0,wire_length_um,631985
