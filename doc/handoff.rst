@@ -144,8 +144,9 @@ from its extraction of the same routed database, are given beside them.
 
 The sign-off figures come from the slice's whole runs on commit 574c0a4
 (R13, ``tsf_slice`` on S7 and ``tsf_slice_b0`` on the slice's ECO layout),
-which equal those of R12 and of R16's ``make signoff`` on commit 778082b, and the flow figures from the finish and ECO
-stages of the same layouts.
+which equal those of R12 and of R16's ``make signoff`` on commit 778082b,
+and the flow figures from the finish and ECO stages of the same layouts.
+Both loops are inside the slice, so the top's layout does not change them.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
@@ -194,12 +195,19 @@ Not run or estimated
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
-* The top A0 is signed off on layout T10 (R16, ``make signoff`` with
-  ``--record`` on commit 778082b). Its B0 on T10 is not signed off: the whole run
-  was stopped before it ended (R16). The views that ``make
-  handoff`` gathered in R14 are of T8 and its B0 ECO. ``make handoff REVISION=A0`` gathered A0's views
-  on T10 in R16's checkout (13 files a level, each sign-off run's record
-  matching the files that it read, and both plain SDC files a level passing
-  their read-back check); B0's were not gathered on T10, since its top has no
-  finished sign-off run. The IR
-  figures assume the bump positions of the integration notes.
+* Both top configurations are signed off on layout T10: the top A0 in
+  R16's ``make signoff`` with ``--record`` on commit 778082b, and the top B0
+  with ``--record`` in the same checkout and build folder in R17, in a call
+  of its own after R16's was stopped. ``make handoff REVISION=A0`` gathered
+  A0's views on T10 in R16, and ``make handoff-B0-tsf_slice`` and ``make
+  handoff-B0-tsf_top`` gathered B0's in R17, in the same checkout: 13 files
+  a level, each sign-off run's record matching the files that it read, and
+  every plain SDC file passing its read-back check. The views that ``make
+  handoff`` gathered in R14 are of T8 and its B0 ECO, and are replaced by
+  these. The IR figures assume the bump positions of the integration
+  notes.
+* Each timing view is written in a session with one corner loaded. In all
+  twelve views the first rising clock-to-output value falls from SS to TT to
+  FF (the slice's 154.2, 106.8 and 80.6 ps; the top's 557.6, 411.6 and 332.0
+  ps in A0, R17), so no fast view carries the slow corner's delays. The
+  values were read, not every arc.
