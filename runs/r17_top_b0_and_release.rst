@@ -204,6 +204,44 @@ gate hold check, the four-state check (two) and the bench (two).
 The top B0's release run (worktree of a11394a, from 07:55) had not ended
 when this record was first committed.
 
+Where T10's added hold buffers went
+-----------------------------------
+
+R16 found that T10 has 1,936 more hold buffers than T9, all from the
+detailed-route stage's hold repair, which counted 14 endpoints under its
+5 ps margin at FF (the worst +0.013 ps, at an AXI input register). The
+instance names of the stage's routed database (``9_detail_route.odb``),
+against those of the global-route stage, give the 1,936 new ``hold``
+buffers; following each one's output through buffers to the first cell
+that is not a buffer gives 1,850 different endpoints:
+
+.. list-table:: First endpoint of each of the 1,936 hold buffers that T10's detailed-route stage added
+   :header-rows: 1
+
+   * - Endpoint
+     - Buffers
+   * - Merger FIFO registers (``u_merger.g_fifo``)
+     - 940
+   * - Dispatcher AXI input registers (``input_data``)
+     - 299
+   * - Dispatcher second stage (``stage2_data``)
+     - 238
+   * - Spine column registers (``column_data``, ``column_hdr``)
+     - 146
+   * - Query table memory's write data
+     - 40
+   * - Others
+     - 273
+
+So the round that 14 endpoints started buffered about 1,850, most of which
+its own count had not put under the margin. On T9 the same stage found no
+endpoint under the margin and added none. The slices' later clocks moved
+the AXI inputs' hold, since their budget counts from the mean clock arrival
+(R16); they did not by themselves need buffers on the merger's FIFO. Why
+the repair buffered endpoints that it did not count was not traced inside
+it. The probe was a pair of read-only scripts on the working build folder's
+databases of T10 (md5 d48aa514 at the finish), not committed.
+
 Memory
 ------
 
@@ -219,4 +257,6 @@ Not run or not checked
 * One ``make signoff`` from an empty build folder through to its summary
   on T10 (above). The builds, the four record runs and the own checks all
   ran in one checkout with one build folder.
-* Why T10 has more hold buffers than T9 (R16) was not traced further.
+* Why the detailed-route stage's hold repair buffered about 1,850
+  endpoints when it counted 14 under its margin was not traced inside the
+  repair, and no layout was tried that holds it to those endpoints.
