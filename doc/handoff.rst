@@ -7,7 +7,9 @@ delivered. A0 is the frozen layout with the base margins. B0 is the ECO on
 the routed A0 databases of both levels, for 10 ps of hold uncertainty and a
 65 ps transition limit, with logic, macros, pins, outline and clock tree
 unchanged. Each revision and level gets the same set of views, gathered by
-``make handoff`` under ``build/handoff/REVISION/LEVEL/``.
+``make handoff`` under ``build/handoff/REVISION/LEVEL/``. Release 1.1
+(commit a11394a; layout T10 and its B0 ECO) delivers the views that
+``make handoff`` gathered from its sign-off runs (R17).
 
 Views
 -----

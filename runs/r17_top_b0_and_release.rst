@@ -201,8 +201,44 @@ Its figures equal the record run's: setup +110.5 ps, hold +10.0 ps, 179.3
 mW, cell area 7,179 um2. The five planted faults were each caught, by the
 gate hold check, the four-state check (two) and the bench (two).
 
-The top B0's release run (worktree of a11394a, from 07:55) had not ended
-when this record was first committed.
+The top B0's release run (``make signoff-tsf_top_b0
+SIGNOFF_DIR=build/signoff-release SIGNOFF_FLAGS=--release THREADS=8`` in the
+worktree of a11394a, 07:55 to 09:44) passed too:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 6584 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS tsf_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal its record run's: setup +110.5 ps, hold +4.8 ps, 179.5
+mW, cell area 7,189 um2. With the slices' release runs of R16 (30 passed
+each, on 778082b), all four configurations have passed the release bars on
+T10, and the release is marked in the README as release 1.1.
+
+.. list-table:: Release runs on layout T10 and its B0 ECO
+   :header-rows: 1
+
+   * - Configuration
+     - Record run
+     - Release run
+     - Verdict with ``--release``
+   * - ``tsf_slice``
+     - R16, ``make signoff``
+     - R16, checkout of 778082b
+     - SIGNOFF PASS, 30 passed
+   * - ``tsf_top``
+     - R16, ``make signoff``
+     - R17, worktree of b9638db
+     - SIGNOFF PASS, 31 passed
+   * - ``tsf_slice_b0``
+     - R16, ``make signoff``
+     - R16, checkout of 778082b
+     - SIGNOFF PASS, 30 passed
+   * - ``tsf_top_b0``
+     - R17, ``make signoff-tsf_top_b0``
+     - R17, worktree of a11394a
+     - SIGNOFF PASS, 31 passed
 
 Where T10's added hold buffers went
 -----------------------------------
@@ -247,9 +283,9 @@ Memory
 
 The top A0's release run started at 07:05, while the top B0's record run
 was in its last hour, and the top B0's release run at 07:55, during the top
-A0's. The machine's used memory peaked at 41.8 GB of 47 GB with two top
-runs at once. A watch stopped the later-started job if free memory fell
-under 2.5 GB; it never acted.
+A0's. The machine's used memory, read every 30 s, peaked at 41.8 GB of 47
+GB with two top runs at once. A watch would have stopped the later-started
+job had available memory fallen under 2.5 GB; it never acted.
 
 Not run or not checked
 ----------------------
