@@ -21,8 +21,8 @@ folder, and its four final DEFs still had R16's digests (md5 b933017e,
 7f707171, d48aa514 and d8830f0f), so nothing was rebuilt.
 
 * The top B0's whole run: ``make signoff-tsf_top_b0 THREADS=8
-  SIGNOFF_FLAGS=--record`` in that checkout, alone on the machine
-  (05:53 to 07:51).
+  SIGNOFF_FLAGS=--record`` in that checkout (05:53 to 07:51), alone on the
+  machine until the top A0's release run started beside it at 07:05.
 * B0's own checks: ``make own-checks-B0 THREADS=4`` in that checkout, after
   the top B0's run, so that both levels read sign-off's parasitics.
 * B0's hand-off: ``make handoff-B0-tsf_slice`` and ``make
