@@ -240,6 +240,31 @@ T10, and the release is marked in the README as release 1.1.
      - R17, worktree of a11394a
      - SIGNOFF PASS, 31 passed
 
+The thin hold side of the skew
+------------------------------
+
+A read-only probe in a place-and-route session on the top A0's finished
+database (T10), with sign-off's SS parasitics of the top and the slice's SS
+view, reported the clock paths of the pair at SS (late-derated) as follows:
+
+.. code-block:: text
+
+   held_data[31]:    ... clkbuf_leaf_12_clk 261.3  u_held_gate GCLK 277.1
+                     clkbuf_0__10661_ 296.8 (fanout 6)  clkbuf_leaf_3__10661_ 325.8 (fanout 50)  CLK 327.4
+   capture_word[31]: ... clkbuf_leaf_6_clk 272.1  u_capture_gate GCLK 292.5
+                     clkbuf_0__10713_ 312.5 (fanout 2)  clkbuf_2_0__f__10713_ 352.1 (fanout 3)
+                     clkbuf_leaf_0__10713_ 383.8 (fanout 21)  CLK 385.6
+
+Both registers sit behind clock gates that the tree builder reaches at
+about the same time (277 and 293 ps). Below its gate, the descriptor
+queue's capture branch has three levels of buffers where the dispatcher's
+held branch has two, and its middle level (BUFx8 at fanout 3) adds about
+40 ps. So the skew is the depth of one gated sub-tree. A next layout could
+build that branch with one level less (larger leaf buffers, as on the held
+branch) or feed its gate earlier in the tree, as ``cts.tcl`` already moves
+the slices' gates; either changes the top's layout and needs every top run
+again. Neither was tried.
+
 Where T10's added hold buffers went
 -----------------------------------
 
@@ -293,6 +318,7 @@ Not run or not checked
 * One ``make signoff`` from an empty build folder through to its summary
   on T10 (above). The builds, the four record runs and the own checks all
   ran in one checkout with one build folder.
+* No layout was tried for the thin hold side of the skew (above).
 * Why the detailed-route stage's hold repair buffered about 1,850
   endpoints when it counted 14 under its margin was not traced inside the
   repair, and no layout was tried that holds it to those endpoints.
