@@ -312,6 +312,12 @@ A0's. The machine's used memory, read every 30 s, peaked at 41.8 GB of 47
 GB with two top runs at once. A watch would have stopped the later-started
 job had available memory fallen under 2.5 GB; it never acted.
 
+CI
+--
+
+``bash .ci/run`` in a fresh clone of commit ff6ff77, with an empty build
+folder, printed ``15 passed, 0 failed`` in 15 min 52 s at eight threads.
+
 Not run or not checked
 ----------------------
 
