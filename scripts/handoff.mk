@@ -13,11 +13,15 @@ slice_views_dir = $(BUILD_DIR)/tsf_slice/abstract$(revision_suffix_$(1))
 
 # SIGN-OFF
 # Both levels of A0 are rebuilt to GDS, then the B0 ECO on them. Each
-# configuration is then judged in turn, since one whole run takes most of the
-# machine's memory, and the own checks run once per revision. A failed build
-# or run leaves the rest to go on, and the target fails unless every
-# configuration gives SIGNOFF PASS and both revisions' own checks pass.
+# configuration is judged as soon as its layout is built, and the own checks
+# of a revision once both of its configurations have been judged, so that
+# they read sign-off's own extraction. SIGNOFF_JOBS steps run side by side:
+# a whole top run takes 20 to 25 GB, so two of them fit the machine's 47 GB
+# and three do not. A failed build or run leaves the rest to go on, and the
+# target fails unless every configuration gives SIGNOFF PASS and both
+# revisions' own checks pass.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_JOBS ?= 1
 # Flags for every run, such as --record or --release
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
@@ -30,10 +34,12 @@ SIGNOFF_NAMES := tsf_slice tsf_top tsf_slice_b0 tsf_top_b0
 signoff:
 	@rm -rf $(SIGNOFF_VERDICTS)
 	@mkdir -p $(SIGNOFF_VERDICTS)
-	-$(MAKE) --no-print-directory -j1 -k signoff-steps
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
-signoff-steps: $(addprefix build-,$(SIGNOFF_NAMES)) $(addprefix judge-,$(SIGNOFF_NAMES)) judge-own-checks-A0 judge-own-checks-B0
+# Under SIGNOFF_JOBS=2 the two top runs, the longest, go side by side.
+signoff-steps: $(addprefix build-,$(SIGNOFF_NAMES)) judge-tsf_top judge-tsf_top_b0 judge-tsf_slice judge-tsf_slice_b0 \
+  judge-own-checks-A0 judge-own-checks-B0
 
 # BUILDS
 # build_step NAME, GOALS
@@ -56,21 +62,25 @@ build-tsf_top_b0: build-tsf_top build-tsf_slice_b0
 
 # SIGN-OFF RUNS
 # Every run empties its folder first, so its log goes beside it. The verdict
-# is the last line that the command prints.
+# is the last line that the command prints. signoff-NAME fails on any other
+# verdict; within make signoff, judge-NAME only writes it down, for the
+# summary to judge, so that the revision's own checks still follow it.
+# run_signoff NAME, EXIT STATUS ON ANOTHER VERDICT
 define run_signoff
 @mkdir -p $(SIGNOFF_VERDICTS)
 @log=$(SIGNOFF_DIR)/$(1).log; \
-signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(1) 2>&1 | tee $$log; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(1) > $$log 2>&1; \
+grep -E '^ *(PASS|FAIL|SKIP|ERROR|SIGNOFF) ' $$log | sed 's/^/$(1): /'; \
 verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $$log | tail -1); \
 echo "$${verdict:-no verdict, see $$log}" > $(SIGNOFF_VERDICTS)/$(1); \
-case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit 1 ;; esac
+case "$$verdict" in "SIGNOFF PASS "*) ;; *) exit $(2) ;; esac
 endef
 
 $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
-	$(call run_signoff,$*)
+	$(call run_signoff,$*,1)
 
 $(addprefix judge-,$(SIGNOFF_NAMES)): judge-%: build-%
-	$(call run_signoff,$*)
+	$(call run_signoff,$*,0)
 
 # OWN CHECKS
 # The simulation and report checks read the routed databases of the revision
@@ -103,10 +113,10 @@ own-checks-A0 own-checks-B0: own-checks-%:
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed" > $(SIGNOFF_VERDICTS)/own-checks-$*; exit 1; fi; \
 	echo "PASS: $(OWN_CHECKS)" > $(SIGNOFF_VERDICTS)/own-checks-$*
 
-judge-own-checks-A0: build-tsf_slice build-tsf_top
+judge-own-checks-A0: judge-tsf_slice judge-tsf_top
 	@$(MAKE) --no-print-directory own-checks-A0
 
-judge-own-checks-B0: build-tsf_slice_b0 build-tsf_top_b0
+judge-own-checks-B0: judge-tsf_slice_b0 judge-tsf_top_b0
 	@$(MAKE) --no-print-directory own-checks-B0
 
 # SUMMARY
