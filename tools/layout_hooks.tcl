@@ -7,6 +7,12 @@ proc align_tracks_to_rows {} {
   align_tracks
 }
 
+# laypnr's own evening-out of a standing tree, on the parasitics at hand,
+# judged by skew, with -max_skew as the bound it aims at.
+proc even_out_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew -judge_by skew
+}
+
 # laypnr's repair on extracted parasitics routes the touched nets again,
 # extracts anew and undoes a round that made things worse. For slew alone,
 # setup repair only notes its moves and hold is left.
