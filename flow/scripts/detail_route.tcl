@@ -16,10 +16,15 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 # Extracted wires show a few slews over the limit that the estimates missed,
 # and hold at FF within the margin: each round repairs, routes the touched
 # nets again and extracts anew.
+# Where the settings give routed_hold_options, the round's hold repair takes
+# them. With the round's default, a round that found any end under the
+# margin also padded ends that met it narrowly: on layout T10 the top's round
+# found 14 ends under 5 ps at FF and added 1,936 hold buffers.
 set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
 set design_options [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports]
+set hold_options [expr {[info exists routed_hold_options] ? [list -hold_args $routed_hold_options] : {}}]
 repair_on_extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args $design_options -extract_args $extraction_options
+  -design_args $design_options -extract_args $extraction_options {*}$hold_options
 
 # SLEW IN OTHER MODES
 # Past their first buffers the test controls' nets are constant in both

@@ -545,21 +545,27 @@ proc remove_covers {covers} {
 }
 
 # TOOL HOOKS
-# Two steps have a command of the router's own. The procs below do them in
+# Three steps have a command of the router's own. The procs below do them in
 # plain OpenROAD, and tools/layout_hooks.tcl, where it exists, replaces them.
 proc align_tracks_to_rows {} {}
+
+# Evening out a standing clock tree on the wires at hand, with skew bounded
+# by MAX_SKEW. Plain OpenROAD has no such step, so the tree stays as built.
+proc even_out_clock_tree {max_skew} {
+  puts "clock tree: no step to even out a standing tree, so it stays as built"
+}
 
 # Repair on extracted parasitics, with the touched nets routed again. With
 # -slew_only, slew and capacitance alone are repaired.
 proc repair_on_extraction {args} {
   set slew_only [expr {"-slew_only" in $args}]
-  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -extract_args {}} \
+  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -extract_args {} -hold_args {}} \
     [lsearch -all -inline -not $args -slew_only]]
   global_route -start_incremental
   repair_design {*}[dict get $options -design_args]
   if {!$slew_only} {
     repair_timing -setup -setup_margin [dict get $options -setup_margin]
-    repair_timing -hold -hold_margin [dict get $options -hold_margin]
+    repair_timing -hold -hold_margin [dict get $options -hold_margin] {*}[dict get $options -hold_args]
   }
   detailed_placement
   global_route -end_incremental

@@ -17,11 +17,15 @@ set eco_scan_buffer BUFx2_ASAP7_75t_R
 # Hold is repaired to 2 ps past B0's 10 ps uncertainty at the slice, whose
 # sign-off read A0's worst hold within 1 ps of the flow; there the base
 # margin of 5 ps padded 45 port paths of the shift mode that B0 passes as
-# they stand. The top keeps 5 ps: on its B0 of T9 the flow read +2.2 ps at
-# FF where sign-off read -0.33 ps, on a spine scan path.
+# they stand. The top kept 5 ps from T9 to T10: on its B0 of T9 the flow
+# read +2.2 ps at FF where sign-off read -0.33 ps, on a spine scan path. On
+# T11, whose routed stage no longer pads ends that meet A0's margin, the ECO
+# found 181 ends under it where T10's found 1, and at 5 ps the flow read
+# +4.0 ps after it and the project's flat check +1.51 ps (the dispatcher's
+# stage2_hdr into the spine's column_hdr). The top now takes 8 ps.
 set eco_hold_margin [dict get {
   tsf_slice 2
-  tsf_top 5
+  tsf_top 8
 } $level]
 
 # The top's scan outputs run 127 um on M7 over slice 3 to their pins on the

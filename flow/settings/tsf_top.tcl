@@ -123,6 +123,21 @@ set block_clock_delay_cells 6
 # there.
 set cts_wide_nets root_only
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# On T10's routed tree the flat flip-flop skew's hold side at SS was 98.90
+# ps, from the descriptor queue's capture branch (late) against the
+# dispatcher's held branch. A global route of the tree stage's own database
+# put the same sub-trees latest (capture sinks 464 to 477 ps, held 407 to
+# 421), where the placement's estimate had them within 15 ps. So the tree is
+# evened out on global routes too (cts.tcl).
+set cts_route_balance 1
+# After that, on T11's second build, the spine's column gates and the
+# descriptor queue's gates still came 10 to 25 ps after the middle of the
+# gated branches once routed, and set the skew's hold side. A gate more than
+# this late on the global route's wires is fed one level higher, in rounds:
+# on the third build one round moved four gates, and the spine's other
+# column gate, then the latest, set the hold side at 80.40 ps.
+set cts_gate_lead 8
+set cts_gate_lead_rounds 3
 
 # REPAIR
 # From the tree on, setup and hold are repaired in sign-off's modes, where
@@ -134,6 +149,11 @@ set repair_cap_margin 10
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
+# The detailed-route stage's round mends the ends under the margin alone, as
+# the global-route stage and the ECO do, within the same cap. The slice keeps
+# the round's default, under which it padded ends that met the margin too
+# (layout S7: 1,023 buffers for 8 ends under it), since S7 stays as it is.
+set routed_hold_options [list -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves]
 # The top leaves placement with misses on wide selects, so setup repair may
 # rebuild and buffer logic, though it moves no cell.
 set setup_repair_options {-skip_cell_moves}
