@@ -54,7 +54,10 @@ build-tsf_slice:
 build-tsf_top: build-tsf_slice
 	$(call build_step,tsf_top,route)
 
-build-tsf_slice_b0: build-tsf_slice
+# The builds go one after another, each in a make of its own, since every
+# such make takes the content sums of the same files anew: side by side,
+# under SIGNOFF_JOBS=2, two of them overwrote each other's sums.
+build-tsf_slice_b0: build-tsf_slice build-tsf_top
 	$(call build_step,tsf_slice_b0,tsf_slice-b0)
 
 build-tsf_top_b0: build-tsf_top build-tsf_slice_b0
@@ -81,6 +84,10 @@ $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 
 $(addprefix judge-,$(SIGNOFF_NAMES)): judge-%: build-%
 	$(call run_signoff,$*,0)
+
+# The slice B0's run waits for the top B0's build, so that under
+# SIGNOFF_JOBS=2 the top B0's run starts beside the top A0's.
+judge-tsf_slice_b0: build-tsf_top_b0
 
 # OWN CHECKS
 # The simulation and report checks read the routed databases of the revision
