@@ -37,8 +37,9 @@ signoff:
 	-$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k signoff-steps
 	@$(MAKE) --no-print-directory signoff-summary
 
-# Under SIGNOFF_JOBS=2 the two top runs, the longest, go side by side.
-signoff-steps: $(addprefix build-,$(SIGNOFF_NAMES)) judge-tsf_top judge-tsf_top_b0 judge-tsf_slice judge-tsf_slice_b0 \
+# Under SIGNOFF_JOBS=2 the two top runs, the longest, overlap for most of
+# their time.
+signoff-steps: $(addprefix build-,$(SIGNOFF_NAMES)) judge-tsf_slice judge-tsf_top judge-tsf_slice_b0 judge-tsf_top_b0 \
   judge-own-checks-A0 judge-own-checks-B0
 
 # BUILDS
@@ -85,9 +86,13 @@ $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 $(addprefix judge-,$(SIGNOFF_NAMES)): judge-%: build-%
 	$(call run_signoff,$*,0)
 
-# The slice B0's run waits for the top B0's build, so that under
-# SIGNOFF_JOBS=2 the top B0's run starts beside the top A0's.
-judge-tsf_slice_b0: build-tsf_top_b0
+# A top run reads its slice run's report (each slice's power, for the top's
+# power and drop, and the levels check), and a run empties its folder first,
+# so each top run waits for its slice run. Side by side, the top B0's run of
+# R18 read the slice B0's folder while that run had emptied it, and its
+# power, ir and levels checks could not run.
+judge-tsf_top: judge-tsf_slice
+judge-tsf_top_b0: judge-tsf_slice_b0
 
 # OWN CHECKS
 # The simulation and report checks read the routed databases of the revision
