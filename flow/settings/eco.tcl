@@ -5,10 +5,13 @@
 # top keeps 5%: on its B0 of commit 293c289, sign-off read 65.02 ps at the
 # input of load_slew27031 where the flow's extraction read 62.46 ps, 4% less,
 # under the 3% margin's 63.05 ps. At 5% (61.75 ps) the flow read 63 more
-# pins of that database over the limit, well inside the top's cap.
+# pins of that database over the limit, well inside the top's cap. On T11's
+# ECO at 5%, sign-off read 65.44 ps at the output of rebuffer16829, a scan
+# enable net of the dispatcher with seven loads, 6% over what the flow had
+# let stand (R18), so the top now keeps 8% (59.8 ps).
 set eco_slew_margin [dict get {
   tsf_slice 3
-  tsf_top 5
+  tsf_top 8
 } $level]
 
 # The buffer that takes a scan flop's chain wire off its logic net
@@ -22,10 +25,12 @@ set eco_scan_buffer BUFx2_ASAP7_75t_R
 # T11, whose routed stage no longer pads ends that meet A0's margin, the ECO
 # found 181 ends under it where T10's found 1, and at 5 ps the flow read
 # +4.0 ps after it and the project's flat check +1.51 ps (the dispatcher's
-# stage2_hdr into the spine's column_hdr). The top now takes 8 ps.
+# stage2_hdr into the spine's column_hdr). At 8 ps the ECO changed 1,246
+# cells of its cap of 1,323, which left no room for the slew margin above,
+# so the top takes 7 ps.
 set eco_hold_margin [dict get {
   tsf_slice 2
-  tsf_top 8
+  tsf_top 7
 } $level]
 
 # The top's scan outputs run 127 um on M7 over slice 3 to their pins on the
