@@ -186,7 +186,9 @@ Second review
        sign-off's extraction in R16). On the B0 databases of both levels
        (T10's ECO), with sign-off's extraction, it finds no clock net over
        65 ps either (R17), and the top B0's sign-off run reads its worst
-       clock transition at TT as 35.0 ps.
+       clock transition at TT as 35.0 ps. On T11, whose tree stage evens
+       the tree out on global routes, the count finds no clock net between
+       65 and 90 ps in the top A0 with sign-off's extraction (R18).
    * - S4
      - The top's IR check has no load for the four slices, so it passes
        without its main current.
@@ -199,7 +201,8 @@ Second review
        draw 156 mW. The top's drop was over its 2% share on T8 (2.58% on
        VSS, R13). With a via stack at the middle of each pin strap it is
        1.74% on VDD and 1.66% on VSS on T9 (R15), the slices at 7.1 to
-       10.6 mV, and the same on T10 (R16) and on its B0 ECO (R17).
+       10.6 mV, and the same on T10 (R16), on its B0 ECO (R17) and on T11
+       (1.735% and 1.658%, R18).
    * - S5
      - The ring has no way to hold off its sender while a crossing is busy,
        so a second packet can overrun a stop.

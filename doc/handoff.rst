@@ -9,7 +9,9 @@ the routed A0 databases of both levels, for 10 ps of hold uncertainty and a
 unchanged. Each revision and level gets the same set of views, gathered by
 ``make handoff`` under ``build/handoff/REVISION/LEVEL/``. Release 1.1
 (commit a11394a; layout T10 and its B0 ECO) delivers the views that
-``make handoff`` gathered from its sign-off runs (R17).
+``make handoff`` gathered from its sign-off runs (R17). Layout T11 of the
+top (R18) is signed off in A0 and B0 (R18); its views are gathered by the same
+``make handoff`` from R18's runs, and release 1.2 is not yet marked.
 
 Views
 -----
@@ -103,9 +105,10 @@ Making the hand-off
 -------------------
 
 ``make signoff`` rebuilds both levels of A0 to GDS and then the B0 ECO, runs
-the sign-off command on the four configurations one after another, runs the
-project's own checks on the routed databases of each revision, and ends with
-one line per configuration and per revision. It fails unless every
+the sign-off command on the four configurations (two side by side with
+``SIGNOFF_JOBS=2``, each top after its slice), runs the project's own checks
+on the routed databases of each revision after that revision's runs, and
+ends with one line per configuration and per revision. It fails unless every
 configuration gives SIGNOFF PASS and both revisions' own checks pass.
 
 ``make handoff`` gathers both revisions and ``make handoff REVISION=A0`` one.
@@ -149,6 +152,10 @@ The sign-off figures come from the slice's whole runs on commit 574c0a4
 which equal those of R12 and of R16's ``make signoff`` on commit 778082b,
 and the flow figures from the finish and ECO stages of the same layouts.
 Both loops are inside the slice, so the top's layout does not change them.
+R18's runs on T11 read the same slice layouts (md5 b933017e and 7f707171),
+and their setup slack at SS, +91.8 ps (A0) and +90.2 ps (B0), equals R13's
+for the slice's worst path; the cursor paths in their reports were not
+read again.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
@@ -178,6 +185,13 @@ whose origin changed.
      - 351
      - 1,389 (of 46,327)
      - R16 (ECO on T10, commit 778082b)
+   * - ``tsf_top``
+     - 785
+     - 303
+     - 59
+     - 1,147
+     - 1,323 (of 44,104)
+     - R18 (ECO on T11, commit e3394fd)
 
 Not run or estimated
 --------------------

@@ -67,20 +67,20 @@ tsf_top,bench_points_per_kcycle_window_end_ns,16002.2
 tsf_top,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_top,bench_ring_reset_sweep_commits,16
 tsf_top,bench_ring_reset_sweep_tries,40
-tsf_top,cell_area_um2,7178.58
+tsf_top,cell_area_um2,6909.48
 tsf_top,core_area_um2,157697
 tsf_top,die_area_um2,161355
 tsf_top,excepted_endpoints,1364
 tsf_top,exceptions,8
-tsf_top,hold_slack_ns,0.009967
+tsf_top,hold_slack_ns,0.00521
 tsf_top,max_delays_ns,11.111
 tsf_top,period_ns,1.111
-tsf_top,power_mw,179.339
-tsf_top,setup_slack_ns,0.11049
+tsf_top,power_mw,179.114
+tsf_top,setup_slack_ns,0.110137
 tsf_top,sustained_pct,99.7625
 tsf_top,synth_cells,22485
 tsf_top,timed_endpoints,43264
-tsf_top,wire_length_um,631599
+tsf_top,wire_length_um,629756
 tsf_top_b0,bench_cycles,15544
 tsf_top_b0,bench_idle_end_ns,16501
 tsf_top_b0,bench_idle_start_ns,3157.5
@@ -95,17 +95,17 @@ tsf_top_b0,bench_points_per_kcycle_window_end_ns,16002.2
 tsf_top_b0,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_top_b0,bench_ring_reset_sweep_commits,16
 tsf_top_b0,bench_ring_reset_sweep_tries,40
-tsf_top_b0,cell_area_um2,7188.8
+tsf_top_b0,cell_area_um2,6973.79
 tsf_top_b0,core_area_um2,157697
 tsf_top_b0,die_area_um2,161355
 tsf_top_b0,excepted_endpoints,1364
 tsf_top_b0,exceptions,8
-tsf_top_b0,hold_slack_ns,0.004816
+tsf_top_b0,hold_slack_ns,5.8e-05
 tsf_top_b0,max_delays_ns,11.111
 tsf_top_b0,period_ns,1.111
-tsf_top_b0,power_mw,179.485
-tsf_top_b0,setup_slack_ns,0.110466
+tsf_top_b0,power_mw,179.279
+tsf_top_b0,setup_slack_ns,0.109865
 tsf_top_b0,sustained_pct,99.7625
 tsf_top_b0,synth_cells,22485
 tsf_top_b0,timed_endpoints,43264
-tsf_top_b0,wire_length_um,631985
+tsf_top_b0,wire_length_um,630382
