@@ -1,5 +1,5 @@
 R18 Top layout T11: the tree evened out on global routes, hold repair held to its misses, one make signoff
-=======================================================================================================
+==========================================================================================================
 
 T10 left two weaknesses in the top: the flat flip-flop skew's hold side at
 98.90 ps (A0) and 99.89 ps (B0) against 100 ps, and 1,936 hold buffers that
