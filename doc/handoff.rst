@@ -9,9 +9,10 @@ the routed A0 databases of both levels, for 10 ps of hold uncertainty and a
 unchanged. Each revision and level gets the same set of views, gathered by
 ``make handoff`` under ``build/handoff/REVISION/LEVEL/``. Release 1.1
 (commit a11394a; layout T10 and its B0 ECO) delivers the views that
-``make handoff`` gathered from its sign-off runs (R17). Layout T11 of the
-top (R18) is signed off in A0 and B0 (R18); its views are gathered by the same
-``make handoff`` from R18's runs, and release 1.2 is not yet marked.
+``make handoff`` gathered from its sign-off runs (R17). Release 1.2
+(commit 3e81f58; layout T11 of the top, S7 of the slice, and the B0 ECO of
+both) delivers the views that ``make handoff`` gathered from its release
+runs (R19), 13 files a level and revision.
 
 Views
 -----
@@ -152,10 +153,12 @@ The sign-off figures come from the slice's whole runs on commit 574c0a4
 which equal those of R12 and of R16's ``make signoff`` on commit 778082b,
 and the flow figures from the finish and ECO stages of the same layouts.
 Both loops are inside the slice, so the top's layout does not change them.
-R18's runs on T11 read the same slice layouts (md5 b933017e and 7f707171),
-and their setup slack at SS, +91.8 ps (A0) and +90.2 ps (B0), equals R13's
-for the slice's worst path; the cursor paths in their reports were not
-read again.
+R18's and R19's runs on T11 read the same slice layouts (md5 b933017e and
+7f707171), and their setup slack at SS, +91.8 ps (A0) and +90.2 ps (B0),
+equals R13's for the slice's worst path. R19's release runs, read again,
+list the value decoder's cursor loop (lane 0, ``cursor[2]`` to
+``cursor[13]``) among the five worst paths of the ``clk`` group at +109.5 ps
+(A0) and +109.3 ps (B0), as in the table, and no timestamp cursor path.
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
@@ -206,22 +209,24 @@ Not run or estimated
   size in the GDS, so DRC and LVS at integration see their pins and outline
   only.
 * The timing views use the flow's own extraction, which keeps the kit's via
-  resistances, while the SPEF is sign-off's, which sets its own. The two
-  have not been compared.
+  resistances, while the SPEF is sign-off's, which sets its own. The views
+  were not compared with the SPEF. On one path, the top B0's worst hold
+  path at FF (R19), sign-off's extraction gave the launch clock 7.7 ps and
+  the capture clock 13.7 ps more delay than the flow's, on the top's long
+  clock nets: the views' clock latencies may read short by some
+  picoseconds.
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
-* Both top configurations are signed off on layout T10: the top A0 in
-  R16's ``make signoff`` with ``--record`` on commit 778082b, and the top B0
-  with ``--record`` in the same checkout and build folder in R17, in a call
-  of its own after R16's was stopped. ``make handoff REVISION=A0`` gathered
-  A0's views on T10 in R16, and ``make handoff-B0-tsf_slice`` and ``make
-  handoff-B0-tsf_top`` gathered B0's in R17, in the same checkout: 13 files
-  a level, each sign-off run's record matching the files that it read, and
-  every plain SDC file passing its read-back check. The views that ``make
-  handoff`` gathered in R14 are of T8 and its B0 ECO, and are replaced by
-  these. The IR figures assume the bump positions of the integration
-  notes.
+* Both top configurations of release 1.2 are signed off on layout T11 in
+  R19's ``make signoff`` with ``--record`` on commit 3e81f58, from an empty
+  build folder, and passed ``--release`` in a second call on the same
+  build folder. ``make handoff`` then gathered both revisions' views from
+  the release runs in the same worktree: 13 files a level, each sign-off
+  run's record matching the files that it read, and every plain SDC file
+  passing its read-back check. The views of T10 (R16, R17) are release
+  1.1's, and those of R14 (T8) are replaced. The IR figures assume the bump
+  positions of the integration notes.
 * Each timing view is written in a session with one corner loaded. In all
   twelve views the first rising clock-to-output value falls from SS to TT to
   FF (the slice's 154.2, 106.8 and 80.6 ps; the top's 557.6, 411.6 and 332.0
