@@ -13,16 +13,20 @@ proc even_out_clock_tree {max_skew} {
   repair_clock_tree -max_skew $max_skew -judge_by skew
 }
 
-# laypnr's repair on extracted parasitics routes the touched nets again,
-# extracts anew and undoes a round that made things worse. For slew alone,
-# setup repair only notes its moves and hold is left.
-proc repair_on_extraction {args} {
-  set slew_only [expr {"-slew_only" in $args}]
-  set options [lsearch -all -inline -not $args -slew_only]
-  set_extraction_rules_file [lindex [dict get $options -extract_args] end]
-  if {$slew_only} {
-    repair_routed_timing -skip_hold -skip_layers -repair_args {-note_only} {*}$options
-  } else {
-    repair_routed_timing {*}$options
-  }
+# laypnr's estimates foretell its extraction from the rules file. Without it
+# they ignore set_wire_rc -clock and take capacitance worked out from the
+# LEF's layers: on a global route of T11 they read the clock at the top's
+# registers 40 ps later than sign-off on average (58.7 ps at worst, SS), and
+# with the rules 9.7 ps earlier (22.6 ps at worst) (R20). -flow keeps the
+# rules when the platform's setRC.tcl is sourced again.
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
+
+# laypnr's own extraction, handed to its timer at once. No layout stage reads
+# it since layouts S8 and T12; scripts/correlate_parasitics.tcl compares it
+# with sign-off's.
+proc extract_with_router {} {
+  global platform
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
