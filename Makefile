@@ -33,7 +33,7 @@ $(SUMS)/%.md5: % FORCE
 sums = $(addprefix $(SUMS)/,$(addsuffix .md5,$(1)))
 stage_dir = $(BUILD_DIR)/$(1)/$(2)
 stage_def = $(BUILD_DIR)/$(1)/$(2)/$(2).def
-common_inputs = flow/scripts/load.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
+common_inputs = flow/scripts/load.tcl flow/scripts/extract.tcl flow/settings/$(1).tcl flow/constraints/$(1).sdc
 
 # The top reads the routed slice as a hardened block, by its abstract and its
 # timing views, SS until the tree and SS with FF after it. The top's stages
@@ -57,6 +57,15 @@ env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(4) \
   $(PNR) $(3) > $(call stage_dir,$(1),$(2))/log.txt 2>&1 \
   || (tail -40 $(call stage_dir,$(1),$(2))/log.txt; exit 1)
 @grep -h -E "^(core|macros|scan|utilization|constraints|worst slack|tns|path|clock|electrical|overflow|violations|port buffers|eco size|hold buffers|gds)[: ]" $(call stage_dir,$(1),$(2))/log.txt || true
+endef
+
+# close_stage LEVEL, STAGE DIR, INPUT NAME, STEP (slew or hold), OUTPUT NAME, REVISION, SDC
+define close_stage
+env LEVEL=$(1) OUT=$(call stage_dir,$(1),$(2)) IN=$(call stage_dir,$(1),$(2))/$(3).odb CLOSE=$(4) STAGE=$(5) \
+  REVISION=$(6) SDC=$(7) $(if $(filter B0,$(6)),$(block_env_b0_$(1)),$(block_env_$(1))) \
+  $(PNR) flow/scripts/close.tcl > $(call stage_dir,$(1),$(2))/log_$(4).txt 2>&1 \
+  || (tail -40 $(call stage_dir,$(1),$(2))/log_$(4).txt; exit 1)
+@grep -h -E "^(closing session|routed repair|violations|worst slack|electrical)[: ]" $(call stage_dir,$(1),$(2))/log_$(4).txt || true
 endef
 
 # GDS
@@ -104,8 +113,11 @@ $(call stage_def,$(1),7_cts): $(call sums,$(call stage_def,$(1),6_detail_place) 
 $(call stage_def,$(1),8_global_route): $(call sums,$(call stage_def,$(1),7_cts) flow/scripts/global_route.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),8_global_route,flow/scripts/global_route.tcl,$(call stage_dir,$(1),7_cts)/7_cts.odb)
 
-$(call stage_def,$(1),9_detail_route): $(call sums,$(call stage_def,$(1),8_global_route) flow/scripts/detail_route.tcl $(call common_inputs,$(1)))
+# The routed stage ends with its two closing sessions (flow/scripts/close.tcl).
+$(call stage_def,$(1),9_detail_route): $(call sums,$(call stage_def,$(1),8_global_route) flow/scripts/detail_route.tcl flow/scripts/close.tcl $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,$(call stage_dir,$(1),8_global_route)/8_global_route.odb)
+	$$(call close_stage,$(1),9_detail_route,9_route,slew,9_slew,A0,flow/constraints/$(1).sdc)
+	$$(call close_stage,$(1),9_detail_route,9_slew,hold,9_detail_route,A0,flow/constraints/$(1).sdc)
 
 $(call stage_def,$(1),10_finish): $(call sums,$(call stage_def,$(1),9_detail_route) flow/scripts/finish.tcl flow/scripts/stream_gds.py $(call common_inputs,$(1)))
 	$$(call run_stage,$(1),10_finish,flow/scripts/finish.tcl,$(call stage_dir,$(1),9_detail_route)/9_detail_route.odb)
@@ -158,7 +170,7 @@ $(slice_views) &: $(call sums,$(call stage_def,tsf_slice,10_finish) flow/scripts
 define layout_rule
 $(BUILD_DIR)/$(1)/layout/final.def: $(call stage_def,$(1),10_finish)
 	@mkdir -p $$(@D)
-	$(foreach kind,def gds odb v,cp $(call stage_dir,$(1),10_finish)/10_finish.$(kind) $$(@D)/final.$(kind) &&) true
+	$(foreach kind,def gds odb v spef,cp $(call stage_dir,$(1),10_finish)/10_finish.$(kind) $$(@D)/final.$(kind) &&) true
 
 .PHONY: $(1)-layout
 $(1)-layout: $(BUILD_DIR)/$(1)/layout/final.def
@@ -169,7 +181,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rule,$(level))))
 # The ECO stage reads the routed A0 database by content and changes it under
 # the B0 constraints. The top's reads the B0 slice's views, so make the slice's
 # B0 first (make b0 does both in turn).
-b0_inputs = flow/scripts/eco.tcl flow/scripts/load.tcl flow/settings/$(1).tcl flow/settings/eco.tcl flow/constraints/$(1).sdc \
+b0_inputs = flow/scripts/eco.tcl flow/scripts/close.tcl flow/scripts/load.tcl flow/scripts/extract.tcl flow/settings/$(1).tcl flow/settings/eco.tcl flow/constraints/$(1).sdc \
   $(foreach suffix,b0 b0_func b0_shift,flow/constraints/$(1)_$(suffix).sdc)
 block_views_b0_tsf_top = $(addprefix $(VIEW_SUMS)/b0/,tsf_slice.lef.md5 tsf_slice_ss.lib.md5 tsf_slice_ff.lib.md5)
 block_env_b0_tsf_top = BLOCK_LEF=$(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice.lef BLOCK_LIB=$(BUILD_DIR)/tsf_slice/abstract_b0/tsf_slice_ss.lib
@@ -190,6 +202,8 @@ $(call stage_def,$(1),11_eco): $(call sums,$(call stage_def,$(1),10_finish) $(ca
 	  $(PNR) flow/scripts/eco.tcl > $(call stage_dir,$(1),11_eco)/log.txt 2>&1 \
 	  || (tail -40 $(call stage_dir,$(1),11_eco)/log.txt; exit 1)
 	@grep -h -E "^(frozen|eco cells|violations|worst slack|path|clock|electrical|hold buffers)[: ]" $(call stage_dir,$(1),11_eco)/log.txt || true
+	$$(call close_stage,$(1),11_eco,11_change,slew,11_slew,B0,flow/constraints/$(1)_b0.sdc)
+	$$(call close_stage,$(1),11_eco,11_slew,hold,11_eco,B0,flow/constraints/$(1)_b0.sdc)
 	$(PYTHON_EXE) flow/scripts/stream_gds.py --def $(call stage_def,$(1),11_eco) --top $(1) \
 	  --tech $(KIT)/KLayout/asap7.lyt --lef $(KIT_LEF) $(MACRO_LEF) $(block_lef_b0_$(1)) \
 	  --gds $(KIT_GDS) $(block_gds_b0_$(1)) --black-box 'fake*' --out $(call stage_dir,$(1),11_eco)/11_eco.gds \
@@ -197,7 +211,7 @@ $(call stage_def,$(1),11_eco): $(call sums,$(call stage_def,$(1),10_finish) $(ca
 
 $(BUILD_DIR)/$(1)/layout_b0/final.def: $(call stage_def,$(1),11_eco)
 	@mkdir -p $$(@D)
-	$(foreach kind,def gds odb v,cp $(call stage_dir,$(1),11_eco)/11_eco.$(kind) $$(@D)/final.$(kind) &&) true
+	$(foreach kind,def gds odb v spef,cp $(call stage_dir,$(1),11_eco)/11_eco.$(kind) $$(@D)/final.$(kind) &&) true
 endef
 $(foreach level,$(LEVELS),$(eval $(call b0_rules,$(level))))
 

@@ -82,9 +82,9 @@ test-reports: test-flat-timing test-slvt test-hold-buffers test-eco-count
 # ROUTED PARASITICS
 # A level reads the SPEF that sign-off extracted, but only from a run whose
 # report lists the checksum of this very DEF among its inputs. Otherwise the
-# level is extracted here with the kit's rules, once for each DEF. The rules
-# hold one RC corner and sign-off writes the same file for SS and FF, so TT
-# reads the SS file.
+# level is extracted here as the flow's routed stages extract it
+# (flow/scripts/extract.tcl), once for each DEF. The rules hold one RC corner
+# and sign-off writes the same file for SS and FF, so TT reads the SS file.
 SIGNOFF_RUN_tsf_slice ?= $(BUILD_DIR)/signoff/tsf_slice$(revision_suffix)
 SIGNOFF_RUN_tsf_top ?= $(BUILD_DIR)/signoff/tsf_top$(revision_suffix)
 PARASITIC_LEVELS ?= $(REPORT_LEVELS)
@@ -103,7 +103,7 @@ else \
   ss=$$(realpath $$out)/$(1)_extracted.spef; ff=$$ss; \
   if test "$$(cat $$out/$(1)_extracted.sum 2>/dev/null)" != $$sum; then \
     rm -f $$out/$(1)_extracted.sum; \
-    $(call report_env,$(1)) SPEF=$$ss $(PNR) scripts/routed_parasitics.tcl > $$out/$(1)_extracted.log 2>&1 \
+    env LEVEL=$(1) DEF=$$def BLOCK_LEF=$(REPORT_BLOCK_LEF) SPEF=$$ss $(OPENROAD) -no_splash -exit flow/scripts/extract.tcl > $$out/$(1)_extracted.log 2>&1 \
       || { tail -5 $$out/$(1)_extracted.log; echo "FAIL $(1) parasitics: extraction did not finish"; exit 1; }; \
     echo $$sum > $$out/$(1)_extracted.sum; \
   fi; \

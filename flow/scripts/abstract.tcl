@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_values
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The parasitics are those that the finished stage extracted from the same
+# database.
+extract_routed [file rootname $::env(IN)].spef
 
 # The abstract blocks every layer up to the slice's top one, so the top crosses
 # a slice on M7 alone.

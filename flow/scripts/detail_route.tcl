@@ -14,17 +14,25 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # TIMING ON EXTRACTED WIRES
 # Extracted wires show a few slews over the limit that the estimates missed,
-# and hold at FF within the margin: each round repairs, routes the touched
-# nets again and extracts anew.
-# Where the settings give routed_hold_options, the round's hold repair takes
-# them. With the round's default, a round that found any end under the
-# margin also padded ends that met it narrowly: on layout T10 the top's round
-# found 14 ends under 5 ps at FF and added 1,936 hold buffers.
-set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
+# and hold at FF within the margin: a round repairs them on the parasitics
+# that sign-off's extractor gives, routes the touched nets again and extracts
+# anew, and up to three more rounds take what the one before left. Hold repair
+# takes routed_hold_options: with the router's own round, a round that found
+# any end under the margin also padded ends that met it narrowly (on layout
+# T10 the top's round found 14 ends under 5 ps at FF and added 1,936 hold
+# buffers; on S7 the slice's found 8 and added 1,023).
+extract_routed
 set design_options [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports]
-set hold_options [expr {[info exists routed_hold_options] ? [list -hold_args $routed_hold_options] : {}}]
-repair_on_extraction -setup_margin $setup_margin -hold_margin $hold_margin \
-  -design_args $design_options -extract_args $extraction_options {*}$hold_options
+foreach round {1 2 3 4} {
+  puts "routed round $round:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set changed [repair_on_extraction -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args $design_options -hold_args $routed_hold_options -setup_args $setup_repair_options]
+  if {$changed == 0} {
+    break
+  }
+}
 
 # SLEW IN OTHER MODES
 # Past their first buffers the test controls' nets are constant in both
@@ -34,7 +42,8 @@ repair_on_extraction -setup_margin $setup_margin -hold_margin $hold_margin \
 if {[info exists slew_repair_modes]} {
   read_modes {SS FF} $slew_repair_modes
   set_propagated_clock [all_clocks]
-  repair_on_extraction -slew_only -design_args $design_options -extract_args $extraction_options
+  extract_routed $out/extract.spef
+  repair_on_extraction -slew_only -design_args $design_options
 }
 remove_covers $covers
 
@@ -48,9 +57,9 @@ if {[file exists $out/drc.rpt]} {
 }
 puts "violations: $violations after detailed routing"
 
-# Extraction drops the router's patches, so the stage is saved first.
-save_stage 9_detail_route
-extract_parasitics -for_timing {*}$extraction_options
+# The closing sessions (flow/scripts/close.tcl) read this database and save
+# the stage as 9_detail_route.
+save_stage 9_route
 report_stage
 if {$violations > 0} {
   error "detailed routing left $violations violations"

@@ -15,7 +15,7 @@ proc read_b0_modes {modes} {
   foreach mode $modes {
     set_mode $mode
     set file [expr {$mode eq "flow" ? "${level}_b0.sdc" : "${level}_b0_$mode.sdc"}]
-    read_constraints [file join [file dirname $::env(SDC)] $file]
+    read_constraints [file join [file dirname $::env(SDC)] $file] $mode
     if {$first} {
       set first 0
       continue
@@ -55,8 +55,9 @@ set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells [lsort -unique $clock_cells]]
 puts "frozen: [llength $clock_nets] clock nets, [llength [lsort -unique $clock_cells]] clock cells"
 
-set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction_options
+# The changes are made on A0's parasitics, which the finished stage
+# extracted from the same database as sign-off does.
+extract_routed [file rootname $::env(IN)].spef
 puts "before the change:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -79,11 +80,12 @@ foreach name [lsort -unique $clock_cells] {
 
 # SLOW NETS
 # Most of B0's slew misses lie on nets of scan flops, whose chain wire to the
-# next flop's SI adds to their logic loads. Such a net gets one buffer beside
-# its driver for the SI alone, which also pads the shift path for hold. The
-# driver of any other slow net takes the next size of its own flavour. Each
-# way changes one cell a net, while the limit is held lower by the ECO's
-# margin. Cells of the clock tree are left alone.
+# next flop's SI adds to their logic loads. Each slow net's driver first
+# takes the next size of its own flavour, twice at most; a net that is still
+# slow after that gets a buffer: a scan net one beside its driver for the SI
+# alone, which also pads the shift path for hold, any other net one from
+# repair_design below. Each way changes one cell a net, while the limit is
+# held lower by the ECO's margin. Cells of the clock tree are left alone.
 proc next_size {cell} {
   if {![regexp {_ASAP7_75t_(\w+)$} [get_name $cell] -> flavour]} {
     return ""
@@ -104,7 +106,14 @@ proc next_size {cell} {
 }
 
 proc slow_nets {} {
-  with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+  global modes
+  set text ""
+  foreach mode $modes {
+    set_mode $mode
+    with_output_to_variable mode_text {report_check_types -max_slew -violators -digits 1}
+    append text $mode_text
+  }
+  set_mode [lindex $modes 0]
   set nets [dict create]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $text] {
     set object [get_pins -quiet $pin]
@@ -116,7 +125,7 @@ proc slow_nets {} {
   return [dict keys $nets]
 }
 
-proc mend_slow_nets {scan_buffer} {
+proc mend_slow_nets {scan_buffer buffer_scan} {
   set block [ord::get_db_block]
   set buffered 0
   set resized 0
@@ -134,12 +143,14 @@ proc mend_slow_nets {scan_buffer} {
     if {$driver eq "" || [$driver isDoNotTouch]} {
       continue
     }
-    if {$scan_pin ne ""} {
-      lassign [$driver getLocation] x y
-      set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell $scan_buffer -load_pins [get_pins $scan_pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_scan -net_name eco_scan
-      incr buffered
+    if {$buffer_scan} {
+      if {$scan_pin ne ""} {
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $scan_buffer -load_pins [get_pins $scan_pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_scan -net_name eco_scan
+        incr buffered
+      }
       continue
     }
     set inst [get_cells [$driver getName]]
@@ -157,8 +168,8 @@ foreach mode $modes {
   set_mode $mode
   set_max_transition $eco_limit [current_design]
 }
-foreach pass {1 2} {
-  puts "slow nets, pass $pass: [mend_slow_nets $eco_scan_buffer]"
+foreach pass {1 2 3} {
+  puts "slow nets, pass $pass: [mend_slow_nets $eco_scan_buffer [expr {$pass == 3}]]"
 }
 foreach mode $modes {
   set_mode $mode
@@ -170,9 +181,12 @@ set_mode [lindex $modes 0]
 # What slew the drivers' sizes left goes to buffers, then hold is repaired
 # under the 10 ps uncertainty with the base margin on top. Setup repair runs
 # only where those buffers cost a path its slack, and only sizes and buffers.
-repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports
+foreach mode $modes {
+  set_mode $mode
+  repair_design -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports
+}
+set_mode [lindex $modes 0]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves
-estimate_parasitics -global_routing
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_gate_cloning -skip_pin_swap \
     -skip_remap -skip_last_gasp
@@ -248,27 +262,32 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set covers [cover_macro_pins]
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
-# SLEW ON EXTRACTED WIRES
-# The nets routed anew show a few slews over the limit that the estimates
-# missed. One repair of slew alone on extracted wires mends them, in the
-# modes for slew too, with every cell locked so that only its new buffers are
-# placed.
+# ON EXTRACTED WIRES
+# The nets routed anew are extracted as sign-off extracts them. A round then
+# mends what they show: slew over the ECO's limit, and hold ends under the
+# ECO's margin, alone. Every cell that it leaves as it was stays where it is,
+# and up to three more rounds take what the one before left. A last round
+# reads slew alone in the modes for slew too.
+extract_routed
+set design_options [list -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports]
+set eco_hold_options [list -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves]
+set eco_setup_options {-skip_cell_moves -skip_gate_cloning -skip_pin_swap -skip_remap -skip_last_gasp}
+foreach round {1 2 3 4} {
+  puts "routed round $round:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  set changed [repair_on_extraction -setup_margin 0 -hold_margin $eco_hold_margin \
+    -design_args $design_options -hold_args $eco_hold_options -setup_args $eco_setup_options]
+  if {$changed == 0} {
+    break
+  }
+}
 if {[info exists slew_repair_modes]} {
   read_b0_modes $slew_repair_modes
   lappend modes {*}$slew_repair_modes
   set_mode [lindex $modes 0]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set design_options [list -slew_margin $eco_slew_margin -cap_margin $repair_cap_margin -case_ports]
-repair_on_extraction -slew_only -design_args $design_options -extract_args $extraction_options
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  extract_routed $out/extract.spef
+  repair_on_extraction -slew_only -design_args $design_options
 }
 remove_covers $covers
 
@@ -289,9 +308,11 @@ puts "violations: $violations after the change"
 if {$violations > 0} {
   error "the change left $violations routing violations"
 }
-save_stage 11_eco
+# The closing sessions (flow/scripts/close.tcl) read this database and save
+# the stage as 11_eco.
+save_stage 11_change
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing {*}$extraction_options
+file rename -force [extract_routed] $out/11_change.spef
 report_check_types -max_slew -violators -digits 1 > $out/slew_after.rpt
 report_stage

@@ -28,8 +28,9 @@ if {$violations > 0} {
 save_stage 10_finish
 
 # TIMING ON EXTRACTED WIRES
-set extraction_options [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction_options
+# The finished database's parasitics are kept beside it, for its views and
+# for the B0 ECO.
+file rename -force [extract_routed] $out/10_finish.spef
 report_stage
 
 # ECO SIZE

@@ -11,6 +11,15 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # ROUTE
+# The tree stage's own global route, on which it evens the tree out, leaves
+# its congestion markers in the database, and the congestion report would
+# repeat them as this route's: on one build of T12 it held one such marker
+# where this route stored none. They are taken off first.
+set stale [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$stale ne "NULL"} {
+  puts "congestion: [llength [$stale getAllMarkers]] markers of the tree stage's route taken off"
+  odb::dbMarkerCategory_destroy $stale
+}
 file delete -force $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt
 report_overflow

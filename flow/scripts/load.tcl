@@ -23,8 +23,9 @@ proc read_kit {{corners SS}} {
   # tree on, hold is repaired at FF too, each corner with its own libraries.
   # The memories have a typical view only, which serves every corner.
   set scoped [expr {[llength $corners] > 1}]
+  set ::timing_corners [expr {$scoped ? [string tolower $corners] : {}}]
   if {$scoped} {
-    define_corners {*}[string tolower $corners]
+    define_corners {*}$::timing_corners
   }
   set ::corner_libraries [dict create]
   foreach corner $corners {
@@ -54,10 +55,16 @@ proc read_kit {{corners SS}} {
 # a renamed register or port stops the flow instead of silently losing a path.
 # Each constraint file picks its mode by sdc_mode, which a file of another
 # mode leaves set, so it is cleared before each read.
-proc read_constraints {{sdc ""}} {
+# Each file read is kept with its mode (none in a session of one mode), so
+# that repairs can go through every mode.
+proc read_constraints {{sdc ""} {mode ""}} {
   if {$sdc eq ""} {
     set sdc $::env(SDC)
   }
+  if {![info exists ::constraint_reads]} {
+    set ::constraint_reads [dict create]
+  }
+  dict set ::constraint_reads $mode $sdc
   unset -nocomplain ::sdc_mode
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]
@@ -78,6 +85,7 @@ proc set_wire_values {} {
   # Clock nets are routed on M5 and up, whose resistance is far below the
   # kit's default clock estimate.
   set_wire_rc -clock -layer M5
+  estimate_from_rules $platform/rcx_patterns.rules
 }
 
 proc set_cell_limits {} {
@@ -111,7 +119,7 @@ proc read_modes {corners {modes {}}} {
   foreach mode $modes {
     set_mode $mode
     set file [expr {$mode eq "flow" ? "$level.sdc" : "${level}_$mode.sdc"}]
-    read_constraints [file join [file dirname $::env(SDC)] $file]
+    read_constraints [file join [file dirname $::env(SDC)] $file] $mode
     if {$mode eq [lindex $signoff_modes 0]} {
       continue
     }
@@ -545,9 +553,22 @@ proc remove_covers {covers} {
 }
 
 # TOOL HOOKS
-# Three steps have a command of the router's own. The procs below do them in
+# Two steps have a command of the router's own. The procs below do them in
 # plain OpenROAD, and tools/layout_hooks.tcl, where it exists, replaces them.
 proc align_tracks_to_rows {} {}
+
+# Estimates of placed and globally routed wires from the kit's extraction
+# rules. Plain OpenROAD's estimates take the wire values above, and this does
+# nothing.
+proc estimate_from_rules {rules} {}
+
+# The router's own extraction, for scripts/correlate_parasitics.tcl alone:
+# no stage reads it since layout S8 and T12. Plain OpenROAD's is the
+# extractor that extract_routed runs.
+proc extract_with_router {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
 # Evening out a standing clock tree on the wires at hand, with skew bounded
 # by MAX_SKEW. Plain OpenROAD has no such step, so the tree stays as built.
@@ -555,22 +576,148 @@ proc even_out_clock_tree {max_skew} {
   puts "clock tree: no step to even out a standing tree, so it stays as built"
 }
 
-# Repair on extracted parasitics, with the touched nets routed again. With
-# -slew_only, slew and capacitance alone are repaired.
+# ROUTED PARASITICS
+# Routed wires are timed on the parasitics of OpenROAD's own extractor, the
+# one that sign-off runs, with the kit's rules and via resistances
+# (flow/scripts/extract.tcl). The router's own extraction of T11 read the
+# top's clock up to 18 ps earlier at SS and its hold up to 10 ps better than
+# sign-off's extraction of the same database; this one gives the same SPEF
+# (run record R20). The stage's database is written as DEF and extracted in
+# an OpenROAD session of its own; with a SPEF given, that file is read
+# instead. One file serves every corner, as at sign-off.
+proc extract_routed {{spef ""}} {
+  global out level
+  if {$spef eq ""} {
+    set def $out/extract.def
+    set spef $out/extract.spef
+    file delete -force $spef
+    write_def $def
+    set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+    set log $out/extract.log
+    if {[catch {exec env LEVEL=$level DEF=$def SPEF=$spef openroad -threads $threads -no_splash -exit \
+        $::flow_dir/scripts/extract.tcl > $log 2>@1} message]} {
+      error "extraction failed ($message); see $log"
+    }
+    file delete $def
+  } elseif {![file exists $spef] || [file size $spef] == 0} {
+    error "no parasitics in $spef"
+  }
+  if {[llength $::timing_corners] > 0} {
+    foreach corner $::timing_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+  puts "parasitics: $spef"
+  return $spef
+}
+
+
+# ROUTED REPAIR
+# A round of repair on the routed database, timed on the extracted parasitics
+# of extract_routed: limits first, then setup where it misses the margin,
+# then hold (with -slew_only, limits alone). The clock tree's cells, and
+# every cell that the round leaves as it was, stay locked while the new and
+# resized cells are legalized; the nets of changed and moved cells lose their
+# wires and are routed again, and the result is extracted anew. A round that
+# changes nothing routes nothing. Returns the number of cells changed.
 proc repair_on_extraction {args} {
   set slew_only [expr {"-slew_only" in $args}]
-  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -extract_args {} -hold_args {}} \
+  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -hold_args {} -setup_args {}} \
     [lsearch -all -inline -not $args -slew_only]]
+  set block [ord::get_db_block]
+  set start [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setPlacementStatus LOCKED
+      }
+    }
+  }
+
   global_route -start_incremental
-  repair_design {*}[dict get $options -design_args]
+  # Limits are repaired in every mode read: repair_design reads the mode of
+  # commands alone, and the test controls' nets show their slew only in a
+  # mode that leaves them free.
+  set modes [expr {[info exists ::constraint_reads] ? [dict keys $::constraint_reads] : {}}]
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    repair_design {*}[dict get $options -design_args]
+  }
+  if {[llength $modes] == 0} {
+    repair_design {*}[dict get $options -design_args]
+  } elseif {[lindex $modes 0] ne ""} {
+    set_mode [lindex $modes 0]
+  }
   if {!$slew_only} {
-    repair_timing -setup -setup_margin [dict get $options -setup_margin]
+    if {[sta::worst_slack -max] < [dict get $options -setup_margin]} {
+      repair_timing -setup -setup_margin [dict get $options -setup_margin] {*}[dict get $options -setup_args]
+    }
     repair_timing -hold -hold_margin [dict get $options -hold_margin] {*}[dict get $options -hold_args]
   }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+
+  set added 0
+  set resized 0
+  set moved 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ([$inst isFixed] && ![dict exists $start $name])} {
+      continue
+    }
+    if {![dict exists $start $name]} {
+      incr added
+    } else {
+      lassign [dict get $start $name] master x y status
+      $inst setPlacementStatus $status
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {[$inst getLocation] eq [list $x $y]} {
+        continue
+      } else {
+        incr moved
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "routed repair: $added added, $resized resized, $moved moved; [dict size $touched] nets routed again"
+  if {$added + $resized + $moved == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
   detailed_route
-  extract_parasitics {*}[dict get $options -extract_args]
+  extract_routed
+  return [expr {$added + $resized + $moved}]
 }
 
 set hooks [file join $flow_dir .. tools layout_hooks.tcl]

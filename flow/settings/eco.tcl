@@ -1,36 +1,39 @@
 # B0 ECO
-# Slew is repaired to B0's 65 ps with 3% kept in hand at the slice: with the
-# 10% of A0, the slice's first ECO buffered 1,669 nets, three times the 570
-# that broke the limit itself, and overran the 3% cap on changed cells. The
-# top keeps 5%: on its B0 of commit 293c289, sign-off read 65.02 ps at the
-# input of load_slew27031 where the flow's extraction read 62.46 ps, 4% less,
-# under the 3% margin's 63.05 ps. At 5% (61.75 ps) the flow read 63 more
-# pins of that database over the limit, well inside the top's cap. On T11's
-# ECO at 5%, sign-off read 65.44 ps at the output of rebuffer16829, a scan
-# enable net of the dispatcher with seven loads, 6% over what the flow had
-# let stand (R18), so the top now keeps 8% (59.8 ps).
+# The margins below cover what the ECO's reading and sign-off's can still
+# differ by, and no more. Since layouts S8 and T12 the ECO reads the
+# parasitics of sign-off's own extractor (extract_routed), the same SPEF line
+# for line, with the constraints read after it as sign-off reads them, so
+# what is left is the timers' own difference (run record R20, make
+# correlate on the B0 databases of T11 and S7): at SS the router's timer read
+# the slew of the 200 slowest switching nets within 0.5 ps of sign-off's,
+# 0.8% of the 65 ps limit.
+#
+# Slew keeps 1% in hand at both levels (64.35 ps). Up to release 1.2 it kept
+# 3% at the slice and 8% at the top for the router's own extraction, which
+# read some nets 4 to 6% faster than sign-off's (65.44 ps at sign-off on
+# T11's ECO where the flow had let it stand). The slow nets' drivers are
+# sized first and buffers come after: on a trial build of S8 (R21), with 3%
+# and scan branches buffered first, the slice's ECO changed 1,138 cells of
+# its 1,201 cap, and 924 with 1% and drivers sized first.
 set eco_slew_margin [dict get {
-  tsf_slice 3
-  tsf_top 8
+  tsf_slice 1
+  tsf_top 1
 } $level]
 
 # The buffer that takes a scan flop's chain wire off its logic net
 set eco_scan_buffer BUFx2_ASAP7_75t_R
 
-# Hold is repaired to 2 ps past B0's 10 ps uncertainty at the slice, whose
-# sign-off read A0's worst hold within 1 ps of the flow; there the base
-# margin of 5 ps padded 45 port paths of the shift mode that B0 passes as
-# they stand. The top kept 5 ps from T9 to T10: on its B0 of T9 the flow
-# read +2.2 ps at FF where sign-off read -0.33 ps, on a spine scan path. On
-# T11, whose routed stage no longer pads ends that meet A0's margin, the ECO
-# found 181 ends under it where T10's found 1, and at 5 ps the flow read
-# +4.0 ps after it and the project's flat check +1.51 ps (the dispatcher's
-# stage2_hdr into the spine's column_hdr). At 8 ps the ECO changed 1,246
-# cells of its cap of 1,323, which left no room for the slew margin above,
-# so the top takes 7 ps.
+# Hold is repaired to 2.5 ps past B0's 10 ps uncertainty at both levels:
+# the aim at sign-off is +2 ps, and the router's timer read the 200 worst
+# hold ends within 0.2 ps of sign-off's (R20), so 0.5 ps is kept for that
+# and for what the last route moves. At 3 ps the slice's ECO on a trial
+# build of S8 changed 1,101 cells of its cap of 1,190 (93%), over the 90%
+# that B0 may use, and at 2.5 ps 1,006 (R21). Up
+# to release 1.2 the top kept 7 ps, since the router's extraction read its
+# worst B0 hold end 6.4 ps better than sign-off's (R19).
 set eco_hold_margin [dict get {
-  tsf_slice 2
-  tsf_top 7
+  tsf_slice 2.5
+  tsf_top 2.5
 } $level]
 
 # The top's scan outputs run 127 um on M7 over slice 3 to their pins on the

@@ -76,6 +76,10 @@ set hold_buffer_percent 10
 # The slice meets timing from placement on: setup repair touches only the
 # cells of failing paths.
 set setup_repair_options {-few_cells -skip_cell_moves}
+# The detailed-route stage's rounds mend the ends under the margin alone, as
+# the top's have done since T11, within the same cap: S7's round padded ends
+# that met the margin too (1,023 buffers for 8 ends under it).
+set routed_hold_options [list -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves]
 
 # ROUTING
 # At the stock 0.25 on every layer, global routing was short of horizontal

@@ -94,10 +94,14 @@ set timing_driven 1
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
-# As in the slice: built to 50 ps of transition from SLVT buffers. The slice
-# views carry the slices' own insertion, so the tree reaches their clock pins
-# that much earlier.
-set cts_max_slew 50
+# Built from SLVT buffers to 40 ps of transition, where the slice's aims at
+# 50: with sign-off's extraction, the routed tree of layout T12 built to 50
+# read up to 73.6 ps at SS (a leaf buffer's input over a slice), 1.47 times
+# the aim, and the B0 ECO, which keeps the tree as A0 left it, could not
+# bring its three clock pins over 65 ps under B0's limit. The slice's routed
+# tree stays under 57 ps. The slice views carry the slices' own insertion,
+# so the tree reaches their clock pins that much earlier.
+set cts_max_slew 40
 set cts_max_skew 30
 # The tree balances each slice's clock pin to the slice's latest insertion
 # from its view (161 ps at SS; the earliest is 125 ps), but the slices'
@@ -149,10 +153,9 @@ set repair_cap_margin 10
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 10
-# The detailed-route stage's round mends the ends under the margin alone, as
-# the global-route stage and the ECO do, within the same cap. The slice keeps
-# the round's default, under which it padded ends that met the margin too
-# (layout S7: 1,023 buffers for 8 ends under it), since S7 stays as it is.
+# The detailed-route stage's rounds mend the ends under the margin alone, as
+# the global-route stage and the ECO do, within the same cap (since T11; the
+# slice since S8).
 set routed_hold_options [list -hold_missed_only -max_buffer_percent $hold_buffer_percent -skip_cell_moves]
 # The top leaves placement with misses on wide selects, so setup repair may
 # rebuild and buffer logic, though it moves no cell.
