@@ -160,6 +160,15 @@ list the value decoder's cursor loop (lane 0, ``cursor[2]`` to
 ``cursor[13]``) among the five worst paths of the ``clk`` group at +109.5 ps
 (A0) and +109.3 ps (B0), as in the table, and no timestamp cursor path.
 
+On S8 (R21, commit e181024, not released and not handed off) the slice's
+record runs list no cursor-to-cursor path among the five worst paths of the
+``clk`` group, whose fifth is at +113.3 ps (A0) and +112.5 ps (B0), so both
+loops have at least that much; three of the five start at the value
+decoder's ``cursor[8]`` of lane 1 and end on the lane's memory enable and
+address (+105.0 ps in A0, +104.7 ps in B0). The flow's finished and ECO
+stages read the timestamp loop at +144.6 and +145.5 ps and the value loop
+at +128.3 and +128.4 ps.
+
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
 whose origin changed.
@@ -195,6 +204,20 @@ whose origin changed.
      - 1,147
      - 1,323 (of 44,104)
      - R18 (ECO on T11, commit e3394fd)
+   * - ``tsf_slice``
+     - 314
+     - 716
+     - 0
+     - 1,030
+     - 1,190 (of 39,671)
+     - R21 (ECO on S8, commit e181024)
+   * - ``tsf_top``
+     - 357
+     - 106
+     - 12
+     - 475
+     - 1,288 (of 42,949)
+     - R21 (ECO on T12, commit e181024)
 
 Not run or estimated
 --------------------
@@ -208,13 +231,12 @@ Not run or estimated
 * The kit has no layout for the memories. They stay black boxes of their LEF
   size in the GDS, so DRC and LVS at integration see their pins and outline
   only.
-* The timing views use the flow's own extraction, which keeps the kit's via
-  resistances, while the SPEF is sign-off's, which sets its own. The views
-  were not compared with the SPEF. On one path, the top B0's worst hold
-  path at FF (R19), sign-off's extraction gave the launch clock 7.7 ps and
-  the capture clock 13.7 ps more delay than the flow's, on the top's long
-  clock nets: the views' clock latencies may read short by some
-  picoseconds.
+* Up to release 1.2 the timing views used the router's own extraction,
+  which read the top's long clock nets lighter than sign-off's (R19, R20).
+  Since release 1.3 the views are written on the parasitics of the
+  extractor that sign-off runs (``extract_routed``), whose SPEF of the same
+  database equals sign-off's line for line (R20); the views themselves were
+  not compared with the SPEF arc by arc.
 * The read-back check compares clocks, port arrival and required times and
   port constants. Exceptions, derates, loads and limits are written by the
   same command but are not compared one by one.
