@@ -5,10 +5,13 @@ set block_masters {}
 
 # FLOORPLAN
 # The core is sized from the synthesized cell area with scan flops. Placement
-# repair, the clock tree and hold buffers add about 21% to it, the last 5%
-# after detailed placement, and the routed design is held to 53%.
+# repair, the clock tree and hold buffers add about 17% to it, the last 5%
+# after detailed placement, and the routed design is held to 53%. Up to S8
+# the growth was taken at 21%; S8's routed round, which mends only the hold
+# ends under its margin, grew 5,321 um2 to 6,233 um2 (17%), and the core
+# sized for 21% left S8 at 51.45% (R21).
 set target_utilization 0.53
-set area_growth 1.21
+set area_growth 1.17
 set route_growth 1.05
 set aspect_ratio 1.3
 set core_margin 2.16
