@@ -521,6 +521,16 @@ the stage that gives the figure.
      - 0
      - \-
    * - R22
+     - d6f8318
+     - slice A0 (S9)
+     - ``make signoff --record``: sign-off FAIL on the die-area goal (19,733 um2, at least 19,850); run stopped
+     - +67.0 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - \-
+   * - R22
      - 4bd4a25
      - top A0 on T13, trial
      - sign-off slack and electrical only, PASS

@@ -70,10 +70,31 @@ S9 has 1,036 hold buffers (1.4% of cell area, the finish stage's figure)
 and its setup margin falls from S8's +105.0 ps to +67.0 ps on the smaller
 core.
 
+The record run that failed
+--------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 SIGNOFF_THREADS=7
+THREADS=8`` was started at 05:54 in a clean worktree of commit d6f8318 with
+``build/`` linked to an empty folder. It rebuilt the four layouts to the
+digests above, and the slice's whole run ended:
+
+.. code-block:: text
+
+   tsf_slice: FAIL  goals        1 of 2 items passed, 0 s
+   tsf_slice: SIGNOFF FAIL tsf_slice (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
+   goals: die_area_um2/min 19733 (at least 19850)
+
+Every other check of the slice passed (the IR among them). The
+specification's limits freeze the slice's outline at 19,850 to 20,450 um2
+of die; S9's die is 160.27 x 123.12 um, 19,733 um2 (S8: 161.57 x 125.28 um,
+20,242 um2). The run was stopped there, before the other three
+configurations had ended. A core three steps of 0.432 um wider at S9's
+height (die 161.57 x 123.12 um, 19,893 um2) would meet the outline, and by
+its area about 52.8% utilization; it has not been built.
+
 Not run
 -------
 
-The whole sign-off runs, the own checks other than utilization, the
-correlation of R20, IR with the new bump positions, ``--release`` and
-``make handoff``. These are the next step: one ``make signoff --record``
-from an empty build folder on the commit that holds this change.
+The whole sign-off runs other than the slice A0's, the own checks other
+than utilization, the correlation of R20, the top's IR with the new bump
+positions, ``--release`` and ``make handoff``.
