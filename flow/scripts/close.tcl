@@ -99,6 +99,27 @@ puts "closing session $close:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The hold session sees FF alone, so it may only add cells: every cell that
+# stands when it starts is held at its size. A smaller driver that FF reads
+# as within the limits can break the slew limit at SS, and -skip_size_down
+# does not stop the sizes that hold repair takes to slow a path. On slice
+# S10's first B0 build the session took four buffers down from BUFx5 or
+# BUFx3 to BUFx2, one of them the driver of two register files'
+# raddr_in[5], where sign-off then read 122.8 ps against 65. Held so, the
+# same session met the same hold slack (+2.6 ps) with 67 buffers and no
+# resizes, in place of 34 buffers and 36 resizes.
+set held {}
+if {$close eq "hold"} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  puts "held at their sizes: [llength $held] cells"
+}
 set covers [cover_macro_pins]
 set design_options [list -slew_margin $slew_margin -cap_margin $repair_cap_margin -case_ports]
 foreach round {1 2 3} {
@@ -113,6 +134,9 @@ foreach round {1 2 3} {
   }
 }
 remove_covers $covers
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 if {$filled} {
   filler_placement $fill_cells

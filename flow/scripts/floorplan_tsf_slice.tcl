@@ -30,8 +30,18 @@ set core_area [expr {$cell_area * $area_growth / $target_utilization + $macro_ar
 set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_core_height)}]
 set core_height [snap $core_height 2.16]
 set core_width [snap [expr {$core_area / $core_height}] 0.432]
-puts [format "core: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-  $core_width $core_height $cell_area $macro_area]
+proc die_area {width height} {
+  expr {($width + 2 * $::core_margin) * ($height + 2 * $::core_margin)}
+}
+while {[die_area $core_width $core_height] < $die_area_min} {
+  set core_width [snap [expr {$core_width + 0.432}] 0.432]
+}
+if {[die_area $core_width $core_height] > $die_area_max} {
+  error [format "die of %.0f um2 is over the frozen outline's %.0f um2" \
+    [die_area $core_width $core_height] $die_area_max]
+}
+puts [format "core: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros, die %.0f um2" \
+  $core_width $core_height $cell_area $macro_area [die_area $core_width $core_height]]
 
 set x0 $core_margin
 set y0 $core_margin

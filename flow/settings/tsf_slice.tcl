@@ -12,6 +12,13 @@ set block_masters {}
 # sized for 21% left S8 at 51.45% (R21).
 set target_utilization 0.53
 set area_growth 1.17
+# The specification's limits freeze the slice's outline at RTL freeze (19,850
+# to 20,450 um2 of die). The core sized for 53% may fall under it, since the
+# cells shrank after the freeze: S9's die read 19,733 um2 (R22). It is then
+# widened by whole placement sites' multiples until the die meets the least
+# area; a die over the greatest stops the floorplan.
+set die_area_min 19850.0
+set die_area_max 20450.0
 set route_growth 1.05
 set aspect_ratio 1.3
 set core_margin 2.16
