@@ -16,8 +16,20 @@ set slice_height [um [$slice_master getHeight]]
 set core_height [snap_up [expr {2 * $slice_height + $spine_height}] 4.32]
 set core_width [snap [expr {$core_height * $aspect_ratio}] 0.432]
 set end_width [snap [expr {($core_width - 2 * $slice_width - $slice_channel) / 2.0}] 0.432]
-puts [format "core: %.2f x %.2f um, slices %.2f x %.2f um, ends %.2f um wide" \
-  $core_width $core_height $slice_width $slice_height $end_width]
+# The east edge ends half a bump pad past the centre of an M9 bundle, so that
+# the mesh's last bundle gets a whole bump of its rail. T14's die ended 0.64
+# um short of the east VDD bundle's centre: its bump was left out, and the
+# top's VDD drop read 2.02% at the descriptor queue's memory in the north-east
+# corner (R23). The west end and the slices keep their places; the east end
+# takes the added width.
+set bundle_spacing [expr {$m9_pitch / 2.0}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set bundles [expr {int(ceil(($die_width - $m9_first_centre - $bump_pad / 2.0) / $bundle_spacing - 1e-9))}]
+set die_width [expr {$m9_first_centre + $bundles * $bundle_spacing + $bump_pad / 2.0}]
+set core_width [snap_up [expr {$die_width - 2 * $core_margin}] 0.432]
+set east_width [expr {$core_width - $end_width - 2 * $slice_width - $slice_channel}]
+puts [format "core: %.2f x %.2f um, slices %.2f x %.2f um, ends %.2f and %.2f um wide" \
+  $core_width $core_height $slice_width $slice_height $end_width $east_width]
 if {$end_width < 60.0} {
   error "the ends leave too little room for the dispatcher and the merger"
 }

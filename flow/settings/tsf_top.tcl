@@ -70,6 +70,9 @@ set m9_pitch 50.0
 set m9_bundle 5
 set m9_bundle_step 3.9
 set m9_first_centre 7.92
+# The bumps' pads, as the integration notes give them and
+# scripts/bump_sources.py places them.
+set bump_pad 16.0
 
 # The M8 mesh repeats every 12.5 um: at 25 um a 47 um memory lay under two
 # straps of one rail and one of the other, and VSS over the query table's
