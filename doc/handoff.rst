@@ -12,7 +12,10 @@ unchanged. Each revision and level gets the same set of views, gathered by
 ``make handoff`` gathered from its sign-off runs (R17). Release 1.2
 (commit 3e81f58; layout T11 of the top, S7 of the slice, and the B0 ECO of
 both) delivers the views that ``make handoff`` gathered from its release
-runs (R19), 13 files a level and revision.
+runs (R19), 13 files a level and revision. Release 1.3 (commit 3a9e71c;
+layout S10 of the slice, T15 of the top, and the B0 ECO of both) delivers
+the views that ``make handoff`` gathered from its release runs (R23), 13
+files a level and revision.
 
 Views
 -----
@@ -169,6 +172,16 @@ address (+105.0 ps in A0, +104.7 ps in B0). The flow's finished and ECO
 stages read the timestamp loop at +144.6 and +145.5 ps and the value loop
 at +128.3 and +128.4 ps.
 
+On S10, release 1.3's slice (R23, record runs on commits 859716b and
+8c7849c, which build it to the same digest), the
+record runs list no cursor-to-cursor path among the five worst paths of the
+``clk`` group either. Its worst is ``u_row_fifo.g_partition[1].level[3]``
+into ``event_error`` at +51.9 ps (A0) and +51.4 ps (B0), and the other four
+run from lane 0's ``u_filter.time_high[2]`` to its ``passed`` bits, the fifth
+at +56.0 ps (A0) and +56.5 ps (B0). So both loops have at least that much at
+sign-off. The flow's finished and ECO stages read the timestamp loop at
++120.5 and +120.3 ps and the value loop at +112.9 and +114.3 ps.
+
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
 whose origin changed.
@@ -218,6 +231,20 @@ whose origin changed.
      - 475
      - 1,288 (of 42,949)
      - R21 (ECO on T12, commit e181024)
+   * - ``tsf_slice``
+     - 279
+     - 633
+     - 129
+     - 1,041
+     - 1,199 (of 39,998)
+     - R23 (ECO on S10, commits 859716b and 8c7849c)
+   * - ``tsf_top``
+     - 81
+     - 68
+     - 1
+     - 150
+     - 1,281 (of 42,733)
+     - R23 (ECO on T15, commit 8c7849c)
 
 Not run or estimated
 --------------------
@@ -249,6 +276,16 @@ Not run or estimated
   passing its read-back check. The views of T10 (R16, R17) are release
   1.1's, and those of R14 (T8) are replaced. The IR figures assume the bump
   positions of the integration notes.
+* Both configurations of each level of release 1.3 are signed off on
+  layouts S10 and T15 in R23's ``make signoff`` with ``--record`` on commit
+  8c7849c, from an empty build folder, and passed ``--release`` in a second
+  call on commit 3a9e71c in the same build folder. ``make handoff`` then
+  gathered both revisions' views from the release runs in the same
+  worktree: 13 files a level, each sign-off run's record matching the files
+  that it read, and every plain SDC file passing its read-back check. In
+  release 1.3's twelve views the first rising clock-to-output value falls
+  from SS to TT to FF (the slice's 150.0, 104.1 and 78.9 ps in both
+  revisions; the top's 540.7, 403.5 and 329.4 ps in A0, R23).
 * Each timing view is written in a session with one corner loaded. In all
   twelve views the first rising clock-to-output value falls from SS to TT to
   FF (the slice's 154.2, 106.8 and 80.6 ps; the top's 557.6, 411.6 and 332.0

@@ -685,6 +685,14 @@ Utilization is standard-cell area (taps included, fill and decap excluded)
 over core area less macro area, measured on the routed database. The routed
 slice (R05, layout S7) holds 6,405 um2 of cells at 52.4%.
 
+Release 1.3's slice (layout S10, R23) is sized by the floorplan script in
+the same way, from the synthesized cells with their scan twins grown by 17%
+(what S8 showed from synthesis to routing), on whole rows of 2.16 um with
+the width from the area; the core is then widened by whole steps of 0.432
+um until the die meets the least area of the frozen outline, 19,850 um2. Its
+core is 157.25 x 118.80 um and its outline 161.57 x 123.12 um, 19,892 um2;
+the routed utilization is 53.22% (A0) and 53.48% (B0).
+
 Slice placement
 ~~~~~~~~~~~~~~~
 
@@ -738,8 +746,15 @@ only twice. The channel between the two slices of a row is at most 12 um.
   channel of 10.80 um leave 114.05 um at each end for the end blocks.
 * With a 2.16 um margin the outline is 565.92 x 285.12 um, 161,354 um2.
 
+Release 1.3's top (layout T15, R23) follows the same rules on S10's outline:
+the core is 2 x 123.12 + 30.24 = 276.48 um high and, at 2:1, 552.96 um
+wide, widened to 561.60 um so that the die's east edge ends half a bump pad
+past an M9 bundle of the mesh. The west end keeps 109.73 um and the east end
+takes 117.94 um. The outline is 565.92 x 280.80 um, 158,910 um2.
+
 The first plan, from the estimated slice of 142 x 109 um, gave about
 500 x 250 um.
+
 * The dispatcher, the query table and the top's ring node and core registers
   fill the west end beside the AXI input pins. The query table is placed MY
   with its pins facing east.
