@@ -100,6 +100,7 @@ judge-tsf_top_b0: judge-tsf_slice_b0
 # are asked for, and the run stops if any of them belongs to the other
 # revision, so that A0's databases are never judged under B0's name.
 OWN_CHECKS := check-scan-shift check-four-state check-gate-hold check-reports
+OWN_CHECKS_B0 := check-clock-wires
 own_check_vars = REVISION=$(1) SCAN_STAGE=10_finish REPORT_STAGE=routed
 own_check_inputs = $(foreach level,$(LEVELS),$(call report_def,$(level)) $(call scan_netlist,$(level)))
 
@@ -119,11 +120,11 @@ own-checks-A0 own-checks-B0: own-checks-%:
 	  exit 1; \
 	fi; \
 	failed=; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_$*); do \
 	  $(MAKE) --no-print-directory $$check $(call own_check_vars,$*) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed" > $(SIGNOFF_VERDICTS)/own-checks-$*; exit 1; fi; \
-	echo "PASS: $(OWN_CHECKS)" > $(SIGNOFF_VERDICTS)/own-checks-$*
+	echo "PASS: $(OWN_CHECKS) $(OWN_CHECKS_$*)" > $(SIGNOFF_VERDICTS)/own-checks-$*
 
 judge-own-checks-A0: judge-tsf_slice judge-tsf_top
 	@$(MAKE) --no-print-directory own-checks-A0

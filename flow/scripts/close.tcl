@@ -78,21 +78,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # B0 keeps the tree as A0 left it.
 if {$revision eq "B0"} {
-  set clock_nets {}
-  set clock_cells {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    lappend clock_nets [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend clock_cells [[$iterm getInst] getName]
-      }
-    }
-  }
-  set_dont_touch [get_nets $clock_nets]
-  set_dont_touch [get_cells [lsort -unique $clock_cells]]
+  freeze_clock_tree
 }
 
 puts "closing session $close:"

@@ -35,25 +35,10 @@ set_cell_limits
 
 # FROZEN
 # Logic, macros, pins, outline and the clock tree stay as A0 left them: the
-# tree's cells and nets are untouchable, and every cell of A0 is locked while
-# the new and resized ones are legalized.
+# tree's cells, nets and sinks are untouchable, and every cell of A0 is
+# locked while the new and resized ones are legalized.
 set block [ord::get_db_block]
-set clock_nets {}
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend clock_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend clock_cells [[$iterm getInst] getName]
-    }
-  }
-}
-set_dont_touch [get_nets $clock_nets]
-set_dont_touch [get_cells [lsort -unique $clock_cells]]
-puts "frozen: [llength $clock_nets] clock nets, [llength [lsort -unique $clock_cells]] clock cells"
+set clock_cells [freeze_clock_tree]
 
 # The changes are made on A0's parasitics, which the finished stage
 # extracted from the same database as sign-off does.
@@ -138,19 +123,27 @@ proc mend_slow_nets {scan_buffer buffer_scan} {
         set driver [$iterm getInst]
       } elseif {[[$iterm getMTerm] getName] eq "SI" && [llength [$net getITerms]] > 2} {
         set scan_pin [$iterm getName]
+        set scan_load [$iterm getInst]
       }
     }
-    if {$driver eq "" || [$driver isDoNotTouch]} {
+    if {$driver eq ""} {
       continue
     }
     if {$buffer_scan} {
       if {$scan_pin ne ""} {
         lassign [$driver getLocation] x y
         set dbu [$block getDbUnitsPerMicron]
+        # The loading register is a frozen clock sink, which insert_buffer
+        # refuses. Its SI pin alone moves to the new net.
+        $scan_load setDoNotTouch 0
         insert_buffer -buffer_cell $scan_buffer -load_pins [get_pins $scan_pin] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_scan -net_name eco_scan
+        $scan_load setDoNotTouch 1
         incr buffered
       }
+      continue
+    }
+    if {[$driver isDoNotTouch]} {
       continue
     }
     set inst [get_cells [$driver getName]]
@@ -235,11 +228,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+unroute_touched [dict values $touched]
 puts "eco cells: $added added, $resized resized, $moved moved; [dict size $touched] nets routed again"
 
 # WIDE NETS

@@ -622,6 +622,55 @@ proc extract_routed {{spef ""}} {
 # resized cells are legalized; the nets of changed and moved cells lose their
 # wires and are routed again, and the result is extracted anew. A round that
 # changes nothing routes nothing. Returns the number of cells changed.
+# FROZEN CLOCK TREE
+# B0 keeps A0's tree: its nets, the cells that drive them and the sinks that
+# they clock (registers, clock gates, memories) are set dont_touch, so that
+# no repair resizes, moves or rewires them and a slow net of a register is
+# mended by a buffer. Returns the tree's driving cells.
+proc freeze_clock_tree {} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  set drivers {}
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend clock_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$inst getName]
+      } else {
+        lappend sinks [$inst getName]
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  set sinks [lsort -unique $sinks]
+  set_dont_touch [get_nets $clock_nets]
+  set_dont_touch [get_cells [lsort -unique [concat $drivers $sinks]]]
+  puts "frozen: [llength $clock_nets] clock nets, [llength $drivers] clock cells, [llength $sinks] clock sinks"
+  return $drivers
+}
+
+# The nets of changed cells lose their wires, so that the router lays them
+# again. A frozen net is never among them, since none of its cells may
+# change.
+proc unroute_touched {nets} {
+  foreach net $nets {
+    if {[$net isDoNotTouch]} {
+      error "net [$net getName] is frozen, but a cell on it was changed"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 proc repair_on_extraction {args} {
   set slew_only [expr {"-slew_only" in $args}]
   set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -hold_args {} -setup_args {}} \
@@ -709,11 +758,7 @@ proc repair_on_extraction {args} {
     global_route -end_incremental
     return 0
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  unroute_touched [dict values $touched]
   global_route -end_incremental
   detailed_route
   extract_routed
