@@ -61,11 +61,15 @@ relative to their clocks. Each passes a synchronizer inside.
   Until then the input takes nothing.
 * A core reset cuts the input packet in progress. The host starts a new
   packet once ``s_axis_tready`` is high again.
+* A packet can still return up to five ``ring_clk`` cycles after
+  ``ring_rst_n`` falls, and its ``ack`` then means what it always does.
 * After ``ring_rst_n`` rises, packets presented in the first three
   ``ring_clk`` cycles are dropped. From the fourth cycle every packet is
   accepted.
 * A core reset never loses a ring access. An access to a core register that
-  is waiting when the core reset starts completes after it ends.
+  is waiting when the core reset starts completes after it ends. A
+  core-register write whose packet returns after ``rst_n`` falls may have
+  taken effect before the reset, which then clears it, or after it.
 
 AXI streams
 -----------
@@ -78,9 +82,10 @@ follow AXI4-Stream on ``clk``.
 * Every output beat has ``m_axis_tlast`` set and stands alone. Used slots are
   the lowest, marked by ``m_axis_tkeep``, and ``m_axis_tuser`` tells rows
   from trailers.
-* Rows of one lane leave in decode order with the lane's trailer after them.
-  The order between lanes is not fixed, so the host matches rows to blocks by
-  the lane number in ``m_axis_tuser`` and the tag in the trailer.
+* Rows of one lane leave in decode order with the lane's trailer after them,
+  and a lane's blocks leave in the order in which ``s_axis`` accepted them.
+  The order between lanes is free, so the host matches rows to blocks by the
+  lane number in ``m_axis_tuser`` and the tag in the trailer.
 * The output keeps up with 50% selectivity at full input rate. Above that,
   and for queries that pass whole blocks, it holds the input back through
   ``s_axis_tready``.
@@ -109,7 +114,9 @@ interface note. The host keeps to these rules:
   performed it, through a core reset if one is in progress. A host time-out
   must allow for the longest core reset that the chip applies.
 * To write a query entry, write ``QUERY_STAGE0`` to ``QUERY_STAGE7`` and then
-  ``QUERY_COMMIT``. A block uses the entry as it was when its header was read.
+  ``QUERY_COMMIT``. A block uses the entry as it was when ``s_axis`` accepted
+  its header. A commit whose ``ack`` returned before then is seen, and one
+  sent after it is not.
 * The ring ports allow 4.5 ns of the 10 ns cycle outside the block, in and
   out.
 

@@ -150,7 +150,7 @@ Statuses
      - all passing points
    * - 1
      - ``QUERY``
-     - the query entry was not valid when the header was read
+     - the query entry was not valid when ``s_axis`` accepted the header
      - none
    * - 2
      - ``LENGTH``
@@ -166,7 +166,8 @@ Statuses
      - a value code with ``L + M > 64``
      - passing points before the failing one
 
-``LENGTH`` wins over ``QUERY``. A block with ``point_count = 0`` and correct
+``LENGTH`` wins over ``QUERY``, and ``QUERY`` wins over ``OK``, ``OVERRUN``
+and ``FIELD``. A block on a valid entry with ``point_count = 0`` and correct
 lengths ends with ``OK`` and no rows. In ``OVERRUN`` and ``FIELD`` the point
 whose code fails and every later point are dropped; the first of the two
 streams to fail, in point order, names the status, and the timestamp stream
@@ -178,11 +179,17 @@ AXI input
 ---------
 
 ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[255:0]`` and
-``s_axis_tlast`` follow AXI4-Stream. ``s_axis_tready`` is low from the eighth ``clk`` cycle
-after ``rst_n`` falls, while the core reset stays asserted, and until the whole core domain, slices included, is out of
-reset and every slice clock gate has run (at most 40 ``clk`` cycles after
-``rst_n`` rises). With output space and free lanes the input accepts one beat
-every cycle, blocks back to back, with no idle cycle between packets.
+``s_axis_tlast`` follow AXI4-Stream. ``s_axis_tready`` is low at every rising
+``clk`` edge from the eighth after ``rst_n`` falls until the whole core domain,
+slices included, is out of reset and every slice clock gate has run (at most
+40 ``clk`` cycles after ``rst_n`` rises). With output space and free lanes the
+input accepts one beat every cycle, blocks back to back, with no idle cycle
+between packets.
+
+A header that waits for a free lane, and at most one beat after it (which can
+be the next packet's header), may be accepted and held until a lane is free.
+Nothing more is accepted meanwhile. The same holds for a header that waits for
+its tag or for a commit (see `Meeting requests`_).
 
 A packet with more than 64 beats is cut: the first 64 beats are dispatched,
 the rest are accepted and dropped, and the block ends with ``LENGTH``.
@@ -190,12 +197,13 @@ the rest are accepted and dropped, and the block ends with ``LENGTH``.
 AXI output
 ----------
 
-``m_axis_tvalid`` is low from the eighth ``clk`` cycle after ``rst_n`` falls
-until the reset ends. Each beat carries up to four 128-bit slots. Slot *k* is
-``m_axis_tdata[128k+127:128k]``, ``m_axis_tkeep[16k+15:16k]`` (all ones for a
-used slot, all zeros otherwise) and ``m_axis_tuser[8k+7:8k]``. Used slots are
-the lowest ones. ``m_axis_tlast`` is 1 on every beat, so each beat stands
-alone. A beat holds at most one row from each slice, and at most one trailer.
+``m_axis_tvalid`` is low at every rising ``clk`` edge from the eighth after
+``rst_n`` falls until the reset ends. Each beat carries up to four 128-bit
+slots. Slot *k* is ``m_axis_tdata[128k+127:128k]``,
+``m_axis_tkeep[16k+15:16k]`` (all ones for a used slot, all zeros otherwise)
+and ``m_axis_tuser[8k+7:8k]``. Used slots are the lowest ones.
+``m_axis_tlast`` is 1 on every beat, so each beat stands alone. A beat holds
+at most one entry (row or trailer) from each slice, and at most one trailer.
 
 .. list-table:: Slot user bits
    :header-rows: 1
@@ -234,13 +242,9 @@ A row slot holds the timestamp in bits 127:64 and the value in bits 63:0.
      - 0
 
 Rows of one lane leave in decode order, and the lane's trailer follows its
-last row. The rows of one slice leave in the order in which the slice sent
-them, which follows the round robin of its row FIFO (see `Slice ports`_). A
-beat carries one trailer at most, and the slices take that slot in turn. Once
-a trailer of slice *s* has left, a trailer that waits at the head of another
-slice's merger input FIFO, with its descriptor read, leaves before the next
-trailer of slice *s*. Nothing else about order between lanes is promised.
-Tags are issued 0, 1, ... 255, 0, ... in input order.
+last row. A lane's blocks leave in the order in which ``s_axis`` accepted them.
+The order between lanes is free, for rows and trailers alike, within a slice
+and between slices. Tags are issued 0, 1, ... 255, 0, ... in input order.
 
 Output only backpressures when ``m_axis_tready`` is low or a slice has more
 than one row a cycle to send. When both lanes of a slice pass every point,
@@ -279,6 +283,9 @@ is the five signals ``valid``, ``write``, ``ack``, ``addr[15:0]`` and
   write took effect. While the core reset is asserted such an access waits,
   and completes after the reset ends.
 * An unmapped register reads 0 and ignores writes, with ``ack = 1``.
+* A write to an RO register is ignored and returns with ``ack = 1``.
+* A packet can still return on ``ring_out_*`` up to five ``ring_clk`` cycles
+  after ``ring_rst_n`` falls, and its ``ack`` then means what it always does.
 * Packets presented while ``ring_rst_n`` is low, or in the first three
   ``ring_clk`` cycles after it rises, are dropped. From the fourth cycle on,
   every packet is accepted.
@@ -308,13 +315,13 @@ Top registers (hop 0)
      - ``STATUS``
      - RO
      - core
-     - bit 0: input ready; bits 16:8: open blocks (blocks in less trailers
-       out, up to 2 cycles behind)
+     - bit 0: input ready; bits 16:8: ``BLOCKS_IN`` less ``TRAILERS_OUT``,
+       up to 2 cycles behind; other bits read 0
    * - 0x003
      - ``BLOCKS_IN``
      - RO
      - core
-     - blocks accepted, wraps
+     - blocks whose header has left the input for a lane, wraps
    * - 0x004
      - ``TRAILERS_OUT``
      - RO
@@ -330,7 +337,8 @@ Top registers (hop 0)
      - WO
      - core
      - bits 5:0 entry; bit 8 = 1 writes the staged entry and sets it valid,
-       bit 8 = 0 clears its valid flag; reads 0
+       bit 8 = 0 clears its valid flag; bits other than 5:0 and 8 are
+       ignored; reads 0
    * - 0x011
      - ``QUERY_VALID_LO``
      - RO
@@ -387,18 +395,18 @@ Slice registers (hops 1 to 4)
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
-* A commit and a block header that read the same query entry in one cycle:
-  the header is served first and sees the entry as it was. A block always uses
-  the entry as it was when its header was read, whatever later commits do.
+* A commit and a block header: a block uses the query entry as it was when
+  ``s_axis`` accepted its header. A commit whose ``ack`` returned before then
+  is seen, and one sent after it is not.
 * A descriptor write (new block) and a trailer's descriptor read in one cycle:
   the write goes first and the read follows a cycle later. They never name the
   same tag, so the order is free.
 * Tag reuse: a tag is free again in the cycle after its trailer has left on
   ``m_axis``; the input stalls while the next tag in order is still in use.
-  The header of the block that needs that tag may be accepted and held at the
-  input until the tag is free, and no further beat is accepted meanwhile.
-* A pending commit holds the next block header back for one cycle. A header
-  taken in the commit's first cycle is still served first.
+  The header of the block that needs that tag, and at most one beat after it
+  (which can be the next packet's header), may be accepted and held until the
+  tag is free. Nothing more is accepted meanwhile.
+* A pending commit holds the next block header back for one cycle.
 * A dispatch or row credit returned in the same cycle as one is taken leaves
   the count unchanged. A credit returned in cycle *t* can be used from *t+1*.
 
@@ -433,8 +441,12 @@ and a stop may start one crossing from its power-up state.
 A core reset alone cuts the packet on ``s_axis`` that is in progress. After
 ``s_axis_tready`` rises again the host must start a new packet. A ring access
 to a core register that is waiting when a core reset starts completes after
-the reset. A core-register write or commit in flight when a ring reset
-starts is performed whole or not at all, and its packet is lost either way.
+the reset. A core-register write whose packet returns after ``rst_n`` falls
+may have taken effect before the reset, which then clears it, or after it. A
+core-register write or commit in flight when a ring reset starts is performed
+whole or not at all. Its packet is lost, unless it returns within five
+``ring_clk`` cycles after ``ring_rst_n`` falls (see `Ring`_), in which case its
+``ack`` means what it always does.
 The core reset's minimum length also covers the ring-side handshake, so it
 must not be shortened. Both resets may be asserted together, in any order and overlap.
 Every slice clock gate is held on while either reset is asserted and for 32
@@ -553,10 +565,8 @@ most 12 cycles, when its lane was idle at the block's first beat, no other
 block is decoding in the slice, point 0 passes and the slice holds a row
 credit.
 
-The row FIFO serves the lanes round robin. An entry (row or marker) at the
-head of a lane's share of the FIFO waits for at most ``LANES - 1`` entries of
-other lanes, so while every lane has entries waiting, the slice sends one of
-each lane in turn.
+Rows of one lane leave in decode order, and the lane's marker follows its
+last row. The order between the lanes of a slice is free.
 
 A block is dispatched to a lane only while the dispatcher holds a credit for
 it. Each lane starts with two credits, one per stream buffer. The lane returns

@@ -76,7 +76,8 @@ Top units
      - one 256x64 SRAM
    * - ``tsf_merger``
      - one input FIFO of 8 rows per slice, packs up to four rows a beat,
-       turns each end-of-block marker into a trailer
+       turns each end-of-block marker into a trailer, gives the one trailer
+       slot of a beat to the slices in turn
      - none
    * - ``tsf_spine``
      - one pipeline bank per slice column on the dispatch bus and the row
@@ -110,11 +111,11 @@ Slice units
      - two 64x256 SRAMs
    * - ``tsf_compactor``
      - a row queue of 12 rows per lane, writes one row a cycle into the row
-       FIFO
+       FIFO, taking the lanes round robin
      - none
    * - ``tsf_row_fifo``
      - rows split by lane (64 each at 2 lanes, 42 or 43 at 3), one marker
-       flag per entry
+       flag per entry, read round robin between lanes
      - two 128x64 register files (timestamp and value halves)
    * - ``tsf_ring_node``
      - ring stop at hops 1 to 4
@@ -202,9 +203,12 @@ Sustained target
 The target is 95% of 4 x ``LANES`` points per cycle, 7.6 at ``LANES`` = 2,
 on a workload of blocks of 300 to 500 points at 28 to 32 bits per point and
 50% selectivity (1 / ``LANES`` in general). Selectivity is per point and
-independent from point to point. The workload run prints
-``FIGURE points_per_kcycle N`` and ``FIGURE lanes_per_slice L``, and the top's
-sign-off goal requires N / (40 x L) to be at least 95.
+independent from point to point. The bench's workload run counts the points
+of its blocks 24 to 122 (of 128) over the cycles from the one in which
+``s_axis`` accepts the header of block 24 to the one in which it accepts the
+header of block 123. It prints ``FIGURE points_per_kcycle N`` and
+``FIGURE lanes_per_slice L``, and the top's sign-off goal requires
+N / (40 x L) to be at least 95.
 
 Why a row queue per lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
