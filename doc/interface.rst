@@ -397,8 +397,10 @@ Meeting requests
   ``m_axis``; the input stalls while the next tag in order is still in use.
   The header of the block that needs that tag may be accepted and held at the
   input until the tag is free, and no further beat is accepted meanwhile.
-* A pending commit holds the next block header back for one cycle. A header
-  taken in the commit's first cycle is still served first.
+* A commit or clear holds block headers back for three cycles, from its
+  second cycle on. A header taken in its first cycle is still served first,
+  and a header that waits at the input through the hold keeps the entry and
+  valid flag as they were.
 * A dispatch or row credit returned in the same cycle as one is taken leaves
   the count unchanged. A credit returned in cycle *t* can be used from *t+1*.
 

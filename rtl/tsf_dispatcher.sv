@@ -15,6 +15,9 @@ module tsf_dispatcher
   input  logic                              query_valid,
   input  logic [BEAT_BITS-1:0]              query_entry,
   input  logic                              commit_hold,
+  input  logic                              entry_save,
+  input  logic [QUERY_BITS-1:0]             save_index,
+  input  logic                              save_valid,
   input  logic [TAG_BITS-1:0]               tag,
   input  logic                              tag_free,
   output logic                              tag_issue,
@@ -75,11 +78,22 @@ module tsf_dispatcher
   logic                               keep_valid;
   logic [NUMBER_BITS-1:0]             issue_choice;
   logic                               issue_valid;
+  logic                               waiting_behind;
+  logic                               waiting_header;
+  logic [QUERY_BITS-1:0]              waiting_index;
+  logic                               saved;
+  logic                               save_now;
+  logic                               save_clk;
+  logic [BEAT_BITS-1:0]               saved_entry;
+  logic                               saved_valid;
+  logic                               use_saved;
   logic                               stage1_valid;
   logic                               stage1_clk;
   logic [NUMBER_BITS-1:0]             stage1_lane;
   logic                               stage1_first;
   logic                               stage1_last;
+  logic                               stage1_saved;
+  logic                               stage1_saved_valid;
   logic [FIRST_BITS-1:0]              stage1_hdr;
   logic [BEAT_BITS-1:0]               stage1_data;
   logic                               stage2_valid;
@@ -87,6 +101,7 @@ module tsf_dispatcher
   logic [NUMBER_BITS-1:0]             stage2_lane;
   logic                               stage2_first;
   logic                               stage2_last;
+  logic                               stage2_saved;
   logic [STORED_BITS-1:0]             stage2_hdr;
   logic [BEAT_BITS-1:0]               stage2_data;
 
@@ -258,6 +273,41 @@ module tsf_dispatcher
     end
   end
 
+  // SAVED ENTRY
+  // When a commit names the entry of a header that waits at the input, the
+  // old entry and flag are kept here and sent in place of the SRAM read, so
+  // the block sees its entry as it was when the header was accepted. Only the
+  // header of a packet longer than one beat is covered. A one-beat packet
+  // always ends LENGTH and uses no entry, and of the two beats the input
+  // holds at most one is such a header.
+  assign waiting_behind = held_valid && held_last && input_valid && !input_last;
+  assign waiting_header = (source_valid && expect_header && !source_last) || waiting_behind;
+  assign waiting_index = waiting_behind ? input_data[H_QUERY_LSB +: QUERY_BITS] : source_data[H_QUERY_LSB +: QUERY_BITS];
+  assign save_now = entry_save && waiting_header && !saved && waiting_index == save_index;
+  assign use_saved = saved && !source_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      saved <= 1'b0;
+    end else if (save_now) begin
+      saved <= 1'b1;
+    end else if (query_read && !source_last) begin
+      saved <= 1'b0;
+    end
+  end
+
+  tsf_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (save_now),
+    .test_enable (test_mode),
+    .gated_clk   (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    saved_entry <= query_entry;
+    saved_valid <= save_valid;
+  end
+
   // QUERY READ STAGE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -276,6 +326,8 @@ module tsf_dispatcher
 
   always_ff @(posedge stage1_clk) begin
     stage1_first <= expect_header;
+    stage1_saved <= expect_header && use_saved;
+    stage1_saved_valid <= saved_valid;
     if (expect_header) begin
       stage1_lane <= choice;
       stage1_last <= source_last;
@@ -285,7 +337,7 @@ module tsf_dispatcher
       stage1_last <= source_last || cut;
       stage1_hdr <= FIRST_BITS'(cut) << D_CUT_BIT;
     end
-    stage1_data <= source_data;
+    stage1_data <= (expect_header && use_saved) ? saved_entry : source_data;
   end
 
   // DISPATCH REGISTER
@@ -309,19 +361,21 @@ module tsf_dispatcher
     stage2_lane <= stage1_lane;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
+    stage2_saved <= stage1_saved;
     stage2_hdr <= STORED_BITS'(stage1_hdr);
-    stage2_hdr[D_QVALID_BIT] <= stage1_first && query_valid;
+    stage2_hdr[D_QVALID_BIT] <= stage1_first && (stage1_saved ? stage1_saved_valid : query_valid);
     stage2_data <= stage1_data;
   end
 
   // The query entry leaves the SRAM in this cycle and goes straight to the spine bank.
+  // A saved entry travels in the data stages instead.
   assign disp_valid = stage2_valid;
   assign disp_slice = SLICE_BITS'(stage2_lane / NUMBER_BITS'(LANES));
   assign disp_lane = LANE_BITS'(stage2_lane % NUMBER_BITS'(LANES));
   assign disp_first = stage2_first;
   assign disp_last = stage2_last;
   assign disp_hdr = HDR_BITS'(stage2_hdr);
-  assign disp_data = stage2_first ? query_entry : stage2_data;
+  assign disp_data = (stage2_first && !stage2_saved) ? query_entry : stage2_data;
 
   // CHECKS
   no_input_overrun: assert property (@(posedge clk) disable iff (!reset_n) !(held_valid && !take && held_load));

@@ -24,6 +24,9 @@ module tsf_query_table
   output logic                      read_valid,
   output logic [BEAT_BITS-1:0]      entry,
   output logic                      commit_hold,
+  output logic                      save,
+  output logic [QUERY_BITS-1:0]     save_index,
+  output logic                      save_valid,
   input  logic                      input_ready,
   input  logic                      block_in,
   input  logic                      trailer_out
@@ -48,7 +51,6 @@ module tsf_query_table
   logic                           commit;
   logic                           commit_set;
   logic [QUERY_BITS-1:0]          commit_index;
-  logic                           commit_done;
   logic [QUERIES-1:0]             valid_flags;
   logic [31:0]                    blocks_in;
   logic [31:0]                    trailers_out;
@@ -58,11 +60,10 @@ module tsf_query_table
   logic                           capture_clk;
   logic [BEAT_BITS-1:0]           staged;
   logic                           pending;
-  logic                           waited;
-  logic [QUERY_BITS-1:0]          pending_index;
+  logic                           old_read;
   logic                           perform;
-  logic                           flag_set;
-  logic                           flag_clear;
+  logic                           pending_set;
+  logic [QUERY_BITS-1:0]          pending_index;
   logic [QUERY_BITS-1:0]          valid_index;
   logic                           sram_enable;
   logic                           sram_write;
@@ -123,7 +124,7 @@ module tsf_query_table
     if (!reset_n) begin
       core_done <= 1'b0;
     end else begin
-      core_done <= (core_valid && !commit) || commit_done;
+      core_done <= (core_valid && !commit) || save;
     end
   end
 
@@ -226,57 +227,52 @@ module tsf_query_table
   end
 
   // ARBITRATION
-  // A commit waits one cycle and then holds the next header back, so that its
-  // SRAM write never waits for this cycle's header decision. A header read in
-  // the commit's first cycle is served first.
-  assign commit_hold = pending && waited;
-  assign perform = commit_hold;
+  // A set or clear waits one cycle and then holds headers back for three: the
+  // old entry is read, the new one is written, and in the third cycle the old
+  // entry and flag are offered to the dispatcher while the flag changes.
+  //
+  // A block must see its entry as it was when its header was accepted. Even
+  // without the ring's own edges, the commit pulse comes three cycles after
+  // the request that a later ring packet raises (two synchronizer flops and
+  // core_valid), so a header accepted before that packet is at the input by
+  // the first hold cycle. It is then either taken by the commit's first
+  // cycle, and reads SRAM and flag before the write, or it waits through the
+  // hold and keeps the offered copy.
+  assign commit_hold = old_read || perform || save;
+  assign save_index = pending_index;
+  assign save_valid = valid_flags[pending_index];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending <= 1'b0;
-      waited <= 1'b0;
-      commit_done <= 1'b0;
+      old_read <= 1'b0;
+      perform <= 1'b0;
+      save <= 1'b0;
     end else begin
-      if (capture) begin
-        pending <= 1'b1;
-      end else if (perform) begin
-        pending <= 1'b0;
-      end
-      waited <= pending && !perform;
-      commit_done <= perform || (commit && !commit_set);
+      pending <= commit;
+      old_read <= pending;
+      perform <= old_read;
+      save <= perform;
     end
   end
 
   always_ff @(posedge clk) begin
     if (commit) begin
       pending_index <= commit_index;
+      pending_set <= commit_set;
     end
   end
 
   // VALID FLAGS
-  // A flag changes one cycle after its commit is performed, in the cycle the
-  // SRAM takes the write, and a header's flag is looked up one cycle after
-  // its SRAM read is requested. A header then sees flag and entry from the
-  // same side of every commit, and the header decision stays out of the
-  // flag update.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      flag_set <= 1'b0;
-      flag_clear <= 1'b0;
-    end else begin
-      flag_set <= perform;
-      flag_clear <= commit && !commit_set;
-    end
-  end
-
+  // A flag changes at the edge that writes the SRAM, and a header's flag is
+  // looked up one cycle after its SRAM read is requested. A header then
+  // sees flag and entry from the same side of every commit, and the header
+  // decision stays out of the flag update.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_flags <= '0;
-    end else if (flag_set) begin
-      valid_flags[pending_index] <= 1'b1;
-    end else if (flag_clear) begin
-      valid_flags[pending_index] <= 1'b0;
+    end else if (save) begin
+      valid_flags[pending_index] <= pending_set;
     end
   end
 
@@ -295,13 +291,13 @@ module tsf_query_table
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
-      sram_enable <= read_wait || perform;
-      sram_write <= perform;
+      sram_enable <= read_wait || old_read || perform;
+      sram_write <= perform && pending_set;
     end
   end
 
   always_ff @(posedge clk) begin
-    sram_address <= perform ? pending_index : read_index;
+    sram_address <= (old_read || perform) ? pending_index : read_index;
   end
 
   tsf_sram_64x256 u_sram (
@@ -314,7 +310,7 @@ module tsf_query_table
   );
 
   // CHECKS
-  one_commit_at_a_time: assert property (@(posedge clk) disable iff (!reset_n) !commit || !pending);
-  header_held_for_commit: assert property (@(posedge clk) disable iff (!reset_n) !(read && perform));
+  one_commit_at_a_time: assert property (@(posedge clk) disable iff (!reset_n) !commit || !(pending || old_read || perform || save));
+  header_held_for_commit: assert property (@(posedge clk) disable iff (!reset_n) !(read && commit_hold));
 
 endmodule

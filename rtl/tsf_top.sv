@@ -59,6 +59,9 @@ module tsf_top
   logic                                 query_valid;
   logic [BEAT_BITS-1:0]                 query_entry;
   logic                                 commit_hold;
+  logic                                 entry_save;
+  logic [QUERY_BITS-1:0]                entry_save_index;
+  logic                                 entry_save_valid;
 
   // Descriptor queue
   logic [TAG_BITS-1:0]                  tag;
@@ -182,6 +185,9 @@ module tsf_top
     .query_valid     (query_valid),
     .query_entry     (query_entry),
     .commit_hold     (commit_hold),
+    .entry_save      (entry_save),
+    .save_index      (entry_save_index),
+    .save_valid      (entry_save_valid),
     .tag             (tag),
     .tag_free        (tag_free),
     .tag_issue       (tag_issue),
@@ -411,6 +417,9 @@ module tsf_top
     .read_valid       (query_valid),
     .entry            (query_entry),
     .commit_hold      (commit_hold),
+    .save             (entry_save),
+    .save_index       (entry_save_index),
+    .save_valid       (entry_save_valid),
     .input_ready      (s_axis_tready),
     .block_in         (tag_issue),
     .trailer_out      (trailer_left)
