@@ -406,7 +406,8 @@ Meeting requests
   The header of the block that needs that tag, and at most one beat after it
   (which can be the next packet's header), may be accepted and held until the
   tag is free. Nothing more is accepted meanwhile.
-* A pending commit holds the next block header back for one cycle.
+* A commit or clear holds the next block header at the input for three
+  cycles, from the commit's second cycle on.
 * A dispatch or row credit returned in the same cycle as one is taken leaves
   the count unchanged. A credit returned in cycle *t* can be used from *t+1*.
 
