@@ -409,7 +409,7 @@ def make_codes():
         ts_beats = 16 + index if index < 47 else 62
         predicate = m.PRED_ALL if index % 3 else m.PRED_RANGE
         run.add_block(long_timestamp_packet(run, 0, predicate, ts_beats), 0)
-    run.params = [first, len(run.blocks)]
+    run.params = [first, len(run.blocks)] + add_wide(run, 0, 10)
     return run
 
 
@@ -680,7 +680,7 @@ def make_query():
     m.check_round_trip(times, values, packet)
     burst = run.add_block(packet, 40)
     assert len(run.blocks[burst]["result"]["rows"]) == 4
-    run.params = [burst]
+    run.params = [burst] + add_query_wait(run, 20, 21)
     return run
 
 
@@ -748,6 +748,112 @@ def make_reset_sweep():
     after = query_block(run)
     run.params = [48, after, 1111]
     return run
+
+
+# HEADER WAITING AT THE INPUT
+
+def repeat_packet(rng, entry, predicate, count, ts_beats=None, value_beats=None):
+    """A block whose timestamps and values all repeat the first, in streams of at least the given lengths."""
+    times = [rng.getrandbits(62)] * count
+    values = [rng.getrandbits(64)] * count
+    ts_stream = m.encode_timestamps(times).beats(rng.getrandbits)
+    value_stream = m.encode_values(values).beats(rng.getrandbits)
+    ts_stream += [rng.getrandbits(m.BEAT_BITS) for _ in range((ts_beats or 0) - len(ts_stream))]
+    value_stream += [rng.getrandbits(m.BEAT_BITS) for _ in range((value_beats or 0) - len(value_stream))]
+    header = m.header_beat(rng.getrandbits(32), entry, predicate, count, len(ts_stream), len(value_stream))
+    packet = [header] + ts_stream + value_stream
+    m.check_round_trip(times, values, packet)
+    return packet
+
+
+def add_query_wait(run, entry, filler_entry):
+    """Blocks that hold every lane's buffers, or every tag, behind a held output, then a block on the entry.
+
+    The bench commits the entry while that block's header waits at the input, or waits behind the
+    header of a one-beat packet. The block must keep the entry of its header's acceptance, and a later
+    copy of it must see the commit. The bench sends the filler blocks again for each case.
+    """
+    rng = run.rng
+    pass_all = (POS_INF, NEG_INF, 0, MASK64)
+    run.set_query(filler_entry, pass_all, initial=False)
+    run.set_query(entry, pass_all, alternate=(POS_INF, NEG_INF, 5, 4), initial=False)
+
+    # two blocks for every lane's stream buffers
+    fillers = len(run.blocks)
+    for _ in range(m.LANES * m.SLICES * 2):
+        run.add_block(repeat_packet(rng, filler_entry, m.PRED_ALL, 3000), filler_entry)
+
+    packet = repeat_packet(rng, entry, m.PRED_ALL, 40, ts_beats=2, value_beats=2)
+    assert len(packet) == 5
+    waiting = run.add_block(packet, entry)
+    assert len(run.blocks[waiting]["result"]["rows"]) == 40
+    after_set = run.add_block(packet, entry, use_alternate=True)
+    after_clear = run.add_block(packet, entry, valid=False)
+
+    # one block for every tag, each ending without a row
+    tag_first = len(run.blocks)
+    for _ in range(256):
+        run.add_block(repeat_packet(rng, filler_entry, m.PRED_ABOVE, 1), filler_entry)
+        assert not run.blocks[-1]["result"]["rows"]
+    tag_end = len(run.blocks)
+
+    # a header-only packet, whose header waits for a lane with the block's header accepted behind it
+    header_only = run.add_block(repeat_packet(rng, filler_entry, m.PRED_ALL, 1)[:1], filler_entry)
+    assert run.blocks[header_only]["result"]["status"] == m.ST_LENGTH
+
+    # the last value is the wait in cycles from the header's acceptance to the staging writes
+    return [fillers, waiting, after_set, after_clear, tag_first, tag_end, header_only, entry, filler_entry, 1900]
+
+
+# WIDE CODES
+
+def wide_block(run, entry, count, ts_code, value_code):
+    """A pass-all block whose timestamps all take ts_code and whose values all take value_code."""
+    rng = run.rng
+    if ts_code == "1111":
+        dods = [rng.randrange(-(1 << 31), 1 << 31) for _ in range(count - 1)]
+    else:
+        dods = [0] * (count - 1)
+    times = times_from_dods(rng.getrandbits(64), dods)
+    values = [rng.getrandbits(64)]
+    for _ in range(count - 1):
+        xor = (rng.getrandbits(64) | 1 << 63 | 1) if value_code != "0" else 0
+        values.append(values[-1] ^ xor)
+    value_codes = {"0": "repeat", "10": "reuse", "11": ("new", 0, 64)}[value_code]
+    packet = m.build_packet(rng.getrandbits(32), entry, m.PRED_ALL, times, values, run.padding,
+                            ts_codes=[None] + [ts_code] * (count - 1),
+                            value_codes=[None] + [value_codes] * (count - 1))
+    m.check_round_trip(times, values, packet)
+    block = run.add_block(packet, entry)
+    result = run.blocks[block]["result"]
+    assert result["status"] == m.ST_OK and result["first_pass"] + len(result["rows"]) == count
+    return block
+
+
+def add_wide(run, entry, latency_entry):
+    """Blocks sent one at a time on the widest codes, whose rows are consecutive points.
+
+    Blocks of 100 points with 36-bit timestamp codes, 77-bit value codes, both, and 66-bit value codes,
+    on a pass-all entry. Then a block of 200 points with 36-bit timestamp codes whose first passing
+    point is point 150, for the latency bound.
+    """
+    assert run.queries[entry] == (NEG_INF, POS_INF, 0, MASK64)
+    first = len(run.blocks)
+    for ts_code, value_code in (("1111", "0"), ("0", "11"), ("1111", "11"), ("0", "10")):
+        wide_block(run, entry, 100, ts_code, value_code)
+
+    count = 200
+    dods = [1000] + [0] * (count - 2)
+    times = times_from_dods(run.rng.getrandbits(63), dods)
+    run.set_query(latency_entry, (NEG_INF, POS_INF, times[150], MASK64), initial=False)
+    values = [run.rng.getrandbits(64)] * count
+    packet = m.build_packet(run.rng.getrandbits(32), latency_entry, m.PRED_ALL, times, values, run.padding,
+                            ts_codes=[None] + ["1111"] * (count - 1), value_codes=[None] + ["repeat"] * (count - 1))
+    m.check_round_trip(times, values, packet)
+    block = run.add_block(packet, latency_entry)
+    result = run.blocks[block]["result"]
+    assert result["first_pass"] == 150 and len(result["rows"]) == 50
+    return [first, len(run.blocks), latency_entry]
 
 
 def main():

@@ -191,6 +191,7 @@ module tsf_tb;
   logic [127:0] lane_rows [GLOBAL_LANES][LANE_ROWS];
   int          lane_count [GLOBAL_LANES];
   longint      lane_first_row_cycle [GLOBAL_LANES];
+  longint      lane_last_row_cycle [GLOBAL_LANES];
   longint      lane_ready_low_at_first [GLOBAL_LANES];
   longint      lane_last_trailer_cycle [GLOBAL_LANES];
   longint      lane_last_serial [GLOBAL_LANES];
@@ -210,6 +211,8 @@ module tsf_tb;
   bit          in_reset = 1'b0;
   int          current_tag = 0;
   longint      reset_start_cycle = 0;
+  int          steady_first = 0;      // blocks whose rows are consecutive points, so they leave one a cycle
+  int          steady_end = 0;
 
   // ROUND ROBIN STATE
   // Rows of each slice from the release of a held output, up to its first trailer.
@@ -268,6 +271,7 @@ module tsf_tb;
     int shown;
     logic [127:0] expected;
     longint latency;
+    longint span;
 
     tag = int'(seen[39:32]);
     if (!tag_open[tag] || (tag_open[tag + TAGS] && tag_serial[tag + TAGS] < tag_serial[tag]))
@@ -315,6 +319,15 @@ module tsf_tb;
       latency_check: assert (latency <= LATENCY_LIMIT)
         else fail($sformatf("lane %0d block %0d: first row %0d cycles after the last input beat, limit %0d + %0d",
                             lane, block, latency + block_first_pass(block), LATENCY_LIMIT, block_first_pass(block)));
+    end
+
+    // rows of consecutive points, one a cycle
+    if (block >= steady_first && block < steady_end && lane_count[lane] > 1) begin
+      span = lane_last_row_cycle[lane] - lane_first_row_cycle[lane] + 1;
+      $display("INFO lane %0d block %0d: %0d rows in %0d cycles", lane, block, lane_count[lane], span);
+      if (span != lane_count[lane])
+        fail($sformatf("lane %0d block %0d: %0d rows of consecutive points left over %0d cycles, expected one a cycle",
+                       lane, block, lane_count[lane], span));
     end
 
     // counters
@@ -444,6 +457,7 @@ module tsf_tb;
                   lane_ready_low_at_first[lane] = ready_low_cycle;
                 end
                 lane_rows[lane][lane_count[lane]] = slot;
+                lane_last_row_cycle[lane] = cycle;
                 lane_count[lane]++;
               end
               rows_seen++;
@@ -901,9 +915,9 @@ module tsf_tb;
       fail($sformatf("STATUS when idle: expected open 0 and ready 1, seen %08h", status));
   endtask
 
-  task automatic run_sequence();
+  task automatic run_sequence(input int blocks);
     write_initial_queries();
-    send_range(0, int'(info[1]) - 1);
+    send_range(0, blocks - 1);
     drain(test);
   endtask
 
@@ -925,8 +939,12 @@ module tsf_tb;
   endtask
 
   task automatic run_codes();
-    run_sequence();
+    run_sequence(int'(info[7]));
     check_lanes_used(int'(info[5]), int'(info[6]), 2, "long timestamp streams");
+
+    // widest codes, a lone lane at a time
+    write_query(int'(info[9]));
+    lone_blocks(int'(info[7]), int'(info[8]));
   endtask
 
   task automatic run_pass_all();
@@ -1203,6 +1221,120 @@ module tsf_tb;
       ring_expect(0, R_STAGE + 12'(word), query_mem[40][32 * word +: 32], $sformatf("QUERY_STAGE%0d after the burst", word));
     send_range(int'(info[5]), int'(info[5]));
     drain("block on the entry written by the burst");
+
+    // commits while a header waits at the input
+    write_query(int'(info[14]));
+    query_wait(6, 1'b0, 1'b0, 1'b1);
+    query_wait(6, 1'b0, 1'b0, 1'b0);
+    query_wait(6, 1'b1, 1'b0, 1'b1);
+    query_wait(6, 1'b0, 1'b1, 1'b1);
+  endtask
+
+  // The output is held until every lane's two buffers hold a block, or until every tag is in use, so the
+  // next header is accepted and waits at the input, or is taken behind a one-beat packet that waits
+  // there. Its entry is set or cleared while it waits, and the block must keep the entry of its
+  // acceptance. A copy of it sent afterwards must see the commit. The case's blocks and entries are
+  // listed from info[base] on.
+  task automatic query_wait(input int base, input bit tag_wait, input bit behind, input bit valid);
+    int first;
+    int last;
+    int waiting;
+    int after;
+    int header_only;
+    int entry;
+    logic [31:0] valid_lo;
+    longint beats_before;
+    longint filler_beats;
+    longint header_cycle;
+    longint taken;
+    longint waited;
+    int open_blocks;
+    string what;
+
+    first = tag_wait ? int'(info[base + 4]) : int'(info[base]);
+    last = tag_wait ? int'(info[base + 5]) - 1 : int'(info[base + 1]) - 1;
+    waiting = int'(info[base + 1]);
+    after = valid ? int'(info[base + 2]) : int'(info[base + 3]);
+    header_only = int'(info[base + 6]);
+    entry = int'(info[base + 7]);
+    if (tag_wait)
+      what = "its tag";
+    else if (behind)
+      what = "a lane behind another";
+    else
+      what = "a lane";
+    if (valid)
+      what = $sformatf("entry %0d set while a header waits for %s", entry, what);
+    else
+      what = $sformatf("entry %0d cleared while a header waits for %s", entry, what);
+    write_query(entry);
+    ring_read(0, R_VALID_LO, valid_lo);
+    if (!valid)
+      valid_lo[entry] = 1'b0;
+    filler_beats = 0;
+    for (int block = first; block <= last; block++)
+      filler_beats += block_beats(block);
+    if (behind)
+      filler_beats += block_beats(header_only);
+    beats_before = accepted_beats;
+    ready_mode = 2;
+    fork
+      begin
+        send_range(first, last);
+        if (behind)
+          send_packet(header_only, header_only);
+        send_packet(waiting, waiting);
+      end
+      begin
+        header_cycle = -1;
+        waited = 0;
+        while (header_cycle < 0 && waited < DRAIN_TIMEOUT) begin
+          @(negedge clk);
+          waited++;
+          if (accepted_beats - beats_before > filler_beats) begin
+            header_cycle = cycle;
+            open_blocks = outstanding;
+          end
+        end
+        if (header_cycle < 0)
+          fail($sformatf("%s: header of block %0d not accepted behind the held output", what, waiting));
+        repeat (int'(info[base + 9])) @(negedge clk);
+        stage_query(64 + entry);
+        commit_query(entry, valid);
+        taken = accepted_beats - beats_before - filler_beats;
+        $display("INFO %s: header of block %0d accepted with %0d blocks open, commit returned %0d cycles later with %0d of its %0d beats taken",
+                 what, waiting, open_blocks, cycle - header_cycle, taken, block_beats(waiting));
+        if (taken < 1 || taken >= block_beats(waiting) || outstanding < open_blocks)
+          fail($sformatf("%s: the block did not wait at the input across the commit, the case was not exercised", what));
+        if (tag_wait && open_blocks != TAGS + 1)
+          fail($sformatf("%s: %0d blocks open when the header was accepted, the case needs every tag in use", what, open_blocks - 1));
+        ready_mode = 0;
+      end
+    join
+    drain(what);
+    ring_expect(0, R_VALID_LO, valid_lo, $sformatf("QUERY_VALID_LO after %s", what));
+    @(negedge clk);
+    send_packet(waiting, after);
+    drain($sformatf("block after %s", what));
+  endtask
+
+  // Blocks one at a time, each on an idle design, from block first to block last - 1.
+  task automatic lone_blocks(input int first, input int last);
+    int passing;
+    int checked;
+
+    steady_first = first;
+    steady_end = last;
+    passing = 0;
+    checked = latency_blocks;
+    for (int block = first; block < last; block++) begin
+      send_range(block, block);
+      drain($sformatf("lone block %0d", block));
+      if (block_first_pass(block) != NO_PASS)
+        passing++;
+    end
+    if (latency_blocks - checked != passing)
+      fail($sformatf("latency checked on %0d of %0d lone blocks", latency_blocks - checked, passing));
   endtask
 
   task automatic run_ring();
