@@ -21,6 +21,7 @@ DISPATCH_BEATS = 64
 # block flags
 WAIT_IDLE = 1      # dispatched only when the slice has sent every earlier marker
 HOLD_CREDITS = 2   # row credits are held back from this block's first beat on
+STEADY = 4         # every point passes, so the rows must leave one a cycle
 
 
 # POINTS
@@ -306,6 +307,47 @@ def make_full():
     return run
 
 
+def wide_block(run, lane, count, ts_code, value_code, flags):
+    """A pass-all block whose timestamps all take ts_code and whose values all take value_code."""
+    rng = run.rng
+    if ts_code == "1111":
+        dods = [rng.randrange(-(1 << 31), 1 << 31) for _ in range(count - 1)]
+    else:
+        dods = [0] * (count - 1)
+    times = [rng.getrandbits(64)]
+    delta = 0
+    for dod in dods:
+        delta = (delta + dod) & MASK64
+        times.append((times[-1] + delta) & MASK64)
+    values = [rng.getrandbits(64)]
+    for _ in range(count - 1):
+        xor = (rng.getrandbits(64) | 1 << 63 | 1) if value_code == "11" else 0
+        values.append(values[-1] ^ xor)
+    value_code_name = {"0": "repeat", "11": ("new", 0, 64)}[value_code]
+    packet = m.build_packet(rng.getrandbits(32), 8, m.PRED_ALL, times, values, run.padding,
+                            ts_codes=[None] + [ts_code] * (count - 1),
+                            value_codes=[None] + [value_code_name] * (count - 1))
+    m.check_round_trip(times, values, packet)
+    result = run.add(packet, (0, MASK64, 0, MASK64), lane, flags=flags)
+    assert result["status"] == m.ST_OK and len(result["rows"]) == count
+    return packet
+
+
+def add_wide_streams(run):
+    """Back-to-back blocks of 100 points on the widest codes, one lane at a time.
+
+    The first block of each group waits for an idle slice. The rest are dispatched as soon as the lane
+    returns a credit, so each block is already in the lane's other buffer when the one before it ends.
+    """
+    groups = ((0, "1111", "0"), (1, "0", "11"), (0, "1111", "11"), (1, "1111", "11"))
+    for lane, ts_code, value_code in groups:
+        for index in range(4):
+            flags = STEADY | (WAIT_IDLE if index == 0 else 0)
+            packet = wide_block(run, lane, 100, ts_code, value_code, flags)
+            assert len(packet) <= DISPATCH_BEATS
+    return run
+
+
 def make_ring():
     run = Run("ring", 41)
     run.params = [70, 10]
@@ -318,7 +360,7 @@ def main():
     here = os.path.dirname(os.path.abspath(__file__))
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(here, "..", "tests", "cases", "slice")
     os.makedirs(folder, exist_ok=True)
-    for run in (make_mix("mix", 1, 90, 60, 20), make_mix("stream", 2, 60, 100, 0),
+    for run in (make_mix("mix", 1, 90, 60, 20), add_wide_streams(make_mix("stream", 2, 60, 100, 0)),
                 make_latency(), make_full(), make_ring()):
         run.write(folder)
         print(run.summary())

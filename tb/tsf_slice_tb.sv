@@ -22,6 +22,7 @@ module tsf_slice_tb;
   // BLOCK FLAGS
   localparam int WAIT_IDLE = 1;
   localparam int HOLD_CREDITS = 2;
+  localparam int STEADY = 4;             // every point passes, so the rows leave one a cycle
 
   // SLICE REGISTERS
   localparam logic [11:0] R_ID = 12'h000;
@@ -201,6 +202,11 @@ module tsf_slice_tb;
   int     latency_min = 1 << 30;
   int     latency_max = -1;
   int     latency_blocks = 0;
+  longint lane_last_row [LANES];
+  int     lane_steady_block [LANES];    // the lane's previous block if it was STEADY, else -1
+  longint lane_steady_end [LANES];      // cycle of that block's last row
+  int     change_max = -1;
+  int     change_blocks = 0;
 
   initial
     for (int lane = 0; lane < LANES; lane++) begin
@@ -212,7 +218,28 @@ module tsf_slice_tb;
       lane_credit_returns[lane] = 0;
       lane_markers[lane] = 0;
       lane_dispatched[lane] = 0;
+      lane_steady_block[lane] = -1;
     end
+
+  // BLOCK CHANGE
+  // The next block's last beat must lead the previous block's last row by LATENCY_LIMIT cycles or more,
+  // or the lane may have waited for it. No bound is stated for the gap between the blocks' rows, so it is
+  // only printed.
+  task automatic check_block_change(input int lane, input int previous, input int block);
+    longint lead;
+    int gap;
+
+    lead = lane_steady_end[lane] - block_last_cycle[block];
+    gap = int'(lane_first_row[lane] - lane_steady_end[lane]);
+    $display("INFO lane %0d block %0d: first row %0d cycles after the last row of block %0d, last beat %0d cycles before it",
+             lane, block, gap, previous, lead);
+    if (lead < LATENCY_LIMIT)
+      fail($sformatf("lane %0d block %0d: last beat only %0d cycles before the last row of block %0d, which may have waited for it",
+                     lane, block, lead, previous));
+    change_blocks++;
+    if (gap > change_max)
+      change_max = gap;
+  endtask
 
   // MARKER CHECK
   task automatic check_marker(input int lane, input logic [127:0] seen);
@@ -249,6 +276,23 @@ module tsf_slice_tb;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("lane %0d block %0d: first row %0d cycles after the last dispatch beat, limit %0d",
                        lane, block, latency, LATENCY_LIMIT));
+    end
+
+    // rows of consecutive points, one a cycle
+    if ((block_flags(block) & STEADY) && lane_count[lane] > 0) begin
+      longint span;
+
+      span = lane_last_row[lane] - lane_first_row[lane] + 1;
+      $display("INFO lane %0d block %0d: %0d rows in %0d cycles", lane, block, lane_count[lane], span);
+      if (span != lane_count[lane])
+        fail($sformatf("lane %0d block %0d: %0d rows of consecutive points left over %0d cycles, expected one a cycle",
+                       lane, block, lane_count[lane], span));
+      if (!(block_flags(block) & WAIT_IDLE) && lane_steady_block[lane] >= 0)
+        check_block_change(lane, lane_steady_block[lane], block);
+      lane_steady_block[lane] = block;
+      lane_steady_end[lane] = lane_last_row[lane];
+    end else begin
+      lane_steady_block[lane] = -1;
     end
 
     lane_blocks[lane]++;
@@ -305,6 +349,7 @@ module tsf_slice_tb;
                            row_mem[block_row_offset(block) + lane_count[lane]][63:0],
                            row_data[127:64], row_data[63:0]));
           lane_count[lane]++;
+          lane_last_row[lane] = cycle;
         end
       end
     end
@@ -678,6 +723,10 @@ module tsf_slice_tb;
       $display("FIGURE slice_latency_min %0d", latency_min);
       $display("FIGURE slice_latency_max %0d", latency_max);
       $display("FIGURE slice_latency_blocks %0d", latency_blocks);
+    end
+    if (change_blocks > 0) begin
+      $display("FIGURE block_change_cycles_max %0d", change_max);
+      $display("FIGURE block_changes %0d", change_blocks);
     end
     $display("FIGURE core_clk_req_ring_cycles %0d", request_high);
     $display("FIGURE cycles %0d", cycle);
