@@ -27,8 +27,8 @@ module tsf_ts_decoder (
   logic [63:0]      first_bits;
 
   // PREFETCH
-  // A code takes at most 36 bits, so half-word entries keep up and halve the storage.
-  tsf_prefetch #(.WORD_BITS(128), .WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
+  // Half-word entries halve the storage. The stage is one code wide, so the cursor cannot step over the bits where word k+2 is fetched, and that fetch, which wins the read port over the value decoder's, is in place by the time the cursor needs it.
+  tsf_prefetch #(.WORD_BITS(128), .WIDTH(WIDTH), .REACH(WIDTH), .STAGE_BITS(36)) u_prefetch (
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),

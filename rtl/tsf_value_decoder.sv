@@ -29,7 +29,8 @@ module tsf_value_decoder (
   logic [WIDTH-1:0] window;
 
   // PREFETCH
-  tsf_prefetch #(.WORD_BITS(256), .WIDTH(WIDTH), .REACH(WIDTH)) u_prefetch (
+  // The fetch of word k+2 may wait one cycle for the timestamp decoder's, so the stage is half an entry.
+  tsf_prefetch #(.WORD_BITS(256), .WIDTH(WIDTH), .REACH(WIDTH), .STAGE_BITS(128)) u_prefetch (
     .clk          (clk),
     .reset_n      (reset_n),
     .flush        (flush),
