@@ -246,10 +246,12 @@ if {[llength $eco_wide_nets] > 0} {
 }
 
 # ROUTE
+set held [hold_clock_wires]
 global_route -end_incremental
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set covers [cover_macro_pins]
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+release_clock_wires $held
 
 # ON EXTRACTED WIRES
 # The nets routed anew are extracted as sign-off extracts them. A round then

@@ -653,8 +653,53 @@ proc freeze_clock_tree {} {
   set sinks [lsort -unique $sinks]
   set_dont_touch [get_nets $clock_nets]
   set_dont_touch [get_cells [lsort -unique [concat $drivers $sinks]]]
+  set ::frozen_clock_nets $clock_nets
   puts "frozen: [llength $clock_nets] clock nets, [llength $drivers] clock cells, [llength $sinks] clock sinks"
   return $drivers
+}
+
+# HELD CLOCK WIRES
+# The router moves wires of dont_touch nets to make way for new ones (at the
+# top's first B0 ECO with frozen sinks, 5 of 624 clock nets near new buffers).
+# While it routes, each frozen clock net is made special and its shapes are
+# copied into special wires, which it only routes around. The copies go
+# again, and the nets are plain, before anything is extracted or timed.
+proc hold_clock_wires {} {
+  if {![info exists ::frozen_clock_nets]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set held {}
+  set shape [odb::dbShape]
+  foreach name $::frozen_clock_nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $net setSpecial
+    lappend held $net $special
+  }
+  puts "held: [expr {[llength $held] / 2}] clock nets as special wires"
+  return $held
+}
+
+proc release_clock_wires {held} {
+  foreach {net special} $held {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+  }
 }
 
 # The nets of changed cells lose their wires, so that the router lays them
@@ -759,8 +804,10 @@ proc repair_on_extraction {args} {
     return 0
   }
   unroute_touched [dict values $touched]
+  set held [hold_clock_wires]
   global_route -end_incremental
   detailed_route
+  release_clock_wires $held
   extract_routed
   return [expr {$added + $resized + $moved}]
 }
