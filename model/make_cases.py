@@ -409,7 +409,10 @@ def make_codes():
         ts_beats = 16 + index if index < 47 else 62
         predicate = m.PRED_ALL if index % 3 else m.PRED_RANGE
         run.add_block(long_timestamp_packet(run, 0, predicate, ts_beats), 0)
-    run.params = [first, len(run.blocks)] + add_wide(run, 0, 10)
+    long_end = len(run.blocks)
+    wide_first, _, latency_entry = add_wide(run, 0, 10)
+    add_early_words(run, 0)
+    run.params = [first, long_end, wide_first, len(run.blocks), latency_entry]
     return run
 
 
@@ -854,6 +857,95 @@ def add_wide(run, entry, latency_entry):
     result = run.blocks[block]["result"]
     assert result["first_pass"] == 150 and len(result["rows"]) == 50
     return [first, len(run.blocks), latency_entry]
+
+
+# WORDS FETCHED AHEAD
+
+def early_ts_codes(count):
+    """Timestamp codes that keep the cursor at least five points in the last 36 bits of every half-word.
+
+    Word k+2 is then fetched and arrives while the cursor is still in word k. The code that leaves
+    the half-word is 36 bits long and lands 24 bits or more into the next one, and 36-bit codes follow,
+    so two points later the cursor is in the last 36 bits of word k+1 and needs word k+2.
+    """
+    codes = [None]
+    position = 64
+    zone_points = 0
+    for _ in range(count - 1):
+        offset = position % 128
+        if offset < 92 or (zone_points >= 5 and offset >= 116):
+            name = "1111"
+        elif offset + 9 <= 113:
+            name = "10"
+        else:
+            name = "0"
+        if offset >= 92:
+            zone_points += 1
+        _, prefix_width, field_width = m.TS_CODES[name]
+        if (position + prefix_width + field_width) // 128 != position // 128:
+            zone_points = 0
+        position += prefix_width + field_width
+        codes.append(name)
+    return codes
+
+
+def early_value_sizes(count):
+    """Value code sizes of the same shape on 256-bit words, with 77-bit codes and five or more short ones in the last 128 bits."""
+    sizes = [None]
+    position = 64
+    zone_points = 0
+    for _ in range(count - 1):
+        offset = position % 256
+        if offset < 128 or (zone_points >= 5 and offset >= 210):
+            size = 77
+        elif 210 - offset >= 14:
+            size = min(33, 210 - offset)
+        else:
+            size = 1
+        if offset >= 128:
+            zone_points += 1
+        if (position + size) // 256 != position // 256:
+            zone_points = 0
+        position += size
+        sizes.append(size)
+    return sizes
+
+
+def early_word_block(rng, entry, count, ts_early, value_early, padding):
+    """A pass-all packet whose timestamp or value words, or both, arrive while the cursor is two words back."""
+    ts_codes = early_ts_codes(count) if ts_early else [None] + ["0"] * (count - 1)
+    dod_ranges = {"0": (0, 1), "10": (-64, 64), "1111": (-(1 << 31), 1 << 31)}
+    times = times_from_dods(rng.getrandbits(64), [rng.randrange(*dod_ranges[name]) for name in ts_codes[1:]])
+    values = [rng.getrandbits(64)]
+    value_codes = [None]
+    for size in (early_value_sizes(count) if value_early else [None] + [1] * (count - 1))[1:]:
+        if size == 1:
+            value_codes.append("repeat")
+            values.append(values[-1])
+            continue
+        length = size - 13
+        lead = 0 if length == 64 else rng.randrange(0, min(31, 64 - length) + 1)
+        xor = (rng.getrandbits(length) | 1 << (length - 1)) << (64 - lead - length)
+        value_codes.append(("new", lead, length))
+        values.append(values[-1] ^ xor)
+    packet = m.build_packet(rng.getrandbits(32), entry, m.PRED_ALL, times, values, padding,
+                            ts_codes=ts_codes, value_codes=value_codes)
+    m.check_round_trip(times, values, packet)
+    return packet
+
+
+def add_early_words(run, entry):
+    """Pass-all blocks, sent one at a time, whose words arrive while the cursor is still two words back.
+
+    Eight blocks with timestamp words early, eight with value words early and eight with both, so
+    that each set takes every lane once. Their rows must still leave one a cycle.
+    """
+    for ts_early, value_early in ((True, False), (False, True), (True, True)):
+        for _ in range(m.LANES * m.SLICES):
+            packet = early_word_block(run.rng, entry, 120, ts_early, value_early, run.padding)
+            block = run.add_block(packet, entry)
+            result = run.blocks[block]["result"]
+            assert result["status"] == m.ST_OK and result["first_pass"] == 0 and len(result["rows"]) == 120
 
 
 def main():
