@@ -110,7 +110,8 @@ set covers [cover_macro_pins]
 set design_options [list -slew_margin $slew_margin -cap_margin $repair_cap_margin -case_ports]
 foreach round {1 2 3} {
   if {$close eq "slew"} {
-    set changed [repair_on_extraction -slew_only -design_args $design_options]
+    set clock_options [expr {$revision eq "A0" ? [list -clock_slew [list $clock_slew_limit $clock_slew_buffer]] : {}}]
+    set changed [repair_on_extraction -slew_only -design_args $design_options {*}$clock_options]
   } else {
     set changed [repair_on_extraction -setup_margin -1e9 -hold_margin $hold_margin_here \
       -design_args $design_options -hold_args $hold_options]

@@ -57,8 +57,9 @@ foreach inst [$block getInsts] {
   }
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# The tree's cells are locked before any change: on T9 a buffer inserted
-# beside a scan driver pushed a leaf clock buffer 0.108 um aside.
+# The tree's cells and sinks are locked before any change: on T9 a buffer
+# inserted beside a scan driver pushed a leaf clock buffer 0.108 um aside,
+# and on the first top ECO with frozen sinks two registers moved.
 foreach name [lsort -unique $clock_cells] {
   [$block findInst $name] setPlacementStatus LOCKED
 }

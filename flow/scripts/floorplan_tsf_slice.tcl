@@ -31,7 +31,7 @@ set core_height [expr {max(sqrt($core_area / $aspect_ratio), $min_core_height)}]
 set core_height [snap $core_height 2.16]
 set core_width [snap [expr {$core_area / $core_height}] 0.432]
 proc die_area {width height} {
-  expr {($width + 2 * $::core_margin) * ($height + 2 * $::core_margin)}
+  expr {($width + 2 * $::core_margin_x) * ($height + 2 * $::core_margin_y)}
 }
 while {[die_area $core_width $core_height] < $die_area_min} {
   set core_width [snap [expr {$core_width + 0.432}] 0.432]
@@ -43,12 +43,12 @@ if {[die_area $core_width $core_height] > $die_area_max} {
 puts [format "core: %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros, die %.0f um2" \
   $core_width $core_height $cell_area $macro_area [die_area $core_width $core_height]]
 
-set x0 $core_margin
-set y0 $core_margin
+set x0 $core_margin_x
+set y0 $core_margin_y
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
+  -die_area [list 0 0 [expr {$x1 + $core_margin_x}] [expr {$y1 + $core_margin_y}]] \
   -core_area [list $x0 $y0 $x1 $y1]
 
 # STREAM BUFFERS

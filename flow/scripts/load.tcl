@@ -624,9 +624,10 @@ proc extract_routed {{spef ""}} {
 # changes nothing routes nothing. Returns the number of cells changed.
 # FROZEN CLOCK TREE
 # B0 keeps A0's tree: its nets, the cells that drive them and the sinks that
-# they clock (registers, clock gates, memories) are set dont_touch, so that
-# no repair resizes, moves or rewires them and a slow net of a register is
-# mended by a buffer. Returns the tree's driving cells.
+# they clock (registers, clock gates) are set dont_touch, so that no repair
+# resizes or rewires them and a slow net of a register is mended by a
+# buffer. dont_touch does not stop moves, so the callers lock these cells
+# while they repair. Returns the tree's cells and sinks.
 proc freeze_clock_tree {} {
   set block [ord::get_db_block]
   set clock_nets {}
@@ -654,8 +655,9 @@ proc freeze_clock_tree {} {
   set_dont_touch [get_nets $clock_nets]
   set_dont_touch [get_cells [lsort -unique [concat $drivers $sinks]]]
   set ::frozen_clock_nets $clock_nets
+  set ::frozen_clock_cells [lsort -unique [concat $drivers $sinks]]
   puts "frozen: [llength $clock_nets] clock nets, [llength $drivers] clock cells, [llength $sinks] clock sinks"
-  return $drivers
+  return $::frozen_clock_cells
 }
 
 # HELD CLOCK WIRES
@@ -716,9 +718,83 @@ proc unroute_touched {nets} {
   }
 }
 
+# CLOCK SLEW
+# B0 keeps A0's tree under a 65 ps limit, and repair_design leaves clock nets
+# alone, so A0's routed slew session mends every clock net whose slowest load
+# reads over clock_slew_limit: its driver takes the next size of its own
+# flavour, and a driver that has none gets a clock buffer halfway to the slow
+# loads. The tree stage aims lower, but its estimate can miss a routed net
+# (T16: 66.7 ps at the end of a 100 um balancing wire from a BUFx24 behind
+# the merger's output gate).
+proc next_size_up {cell} {
+  if {![regexp {_ASAP7_75t_(\w+)$} [get_name $cell] -> flavour]} {
+    return ""
+  }
+  set area [get_property $cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $cell] {
+    if {![string match *_ASAP7_75t_$flavour [get_name $other]] || [get_property $other dont_use]} {
+      continue
+    }
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < [get_property $best area])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+proc mend_clock_slew {limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    set slow_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        lappend slow_pins $pin
+      }
+    }
+    set driver [driver_of $net]
+    if {$worst <= $limit || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    incr mended
+    set inst [get_cells [[$driver getInst] getName]]
+    set bigger [next_size_up [get_lib_cells -of_objects $inst]]
+    if {$bigger ne ""} {
+      puts [format "clock slew: %s %.1f ps, driver %s to %s" [$net getName] $worst [get_name $inst] [get_name $bigger]]
+      replace_cell $inst $bigger
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set loads_x 0.0
+    set loads_y 0.0
+    foreach pin $slow_pins {
+      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] load_x load_y
+      set loads_x [expr {$loads_x + $load_x}]
+      set loads_y [expr {$loads_y + $load_y}]
+    }
+    set count [llength $slow_pins]
+    set location [list [expr {($x + $loads_x / $count) / 2.0 / $dbu}] [expr {($y + $loads_y / $count) / 2.0 / $dbu}]]
+    puts [format "clock slew: %s %.1f ps, driver %s at its largest, %s at %.1f %.1f for %d loads" [$net getName] \
+      $worst [get_name $inst] $buffer {*}$location $count]
+    insert_buffer -buffer_cell $buffer -load_pins $slow_pins -location $location \
+      -buffer_name clock_slew -net_name clock_slew
+    [[$block findITerm [get_full_name [lindex $slow_pins 0]]] getNet] setSigType CLOCK
+  }
+  return $mended
+}
+
 proc repair_on_extraction {args} {
   set slew_only [expr {"-slew_only" in $args}]
-  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -hold_args {} -setup_args {}} \
+  set options [dict merge {-setup_margin 0 -hold_margin 0 -design_args {} -hold_args {} -setup_args {} -clock_slew {}} \
     [lsearch -all -inline -not $args -slew_only]]
   set block [ord::get_db_block]
   set start [dict create]
@@ -738,6 +814,11 @@ proc repair_on_extraction {args} {
       }
     }
   }
+  if {[info exists ::frozen_clock_cells]} {
+    foreach name $::frozen_clock_cells {
+      [$block findInst $name] setPlacementStatus LOCKED
+    }
+  }
 
   global_route -start_incremental
   # Limits are repaired in every mode read: repair_design reads the mode of
@@ -754,6 +835,9 @@ proc repair_on_extraction {args} {
     repair_design {*}[dict get $options -design_args]
   } elseif {[lindex $modes 0] ne ""} {
     set_mode [lindex $modes 0]
+  }
+  if {[dict get $options -clock_slew] ne ""} {
+    mend_clock_slew {*}[dict get $options -clock_slew]
   }
   if {!$slew_only} {
     if {[sta::worst_slack -max] < [dict get $options -setup_margin]} {

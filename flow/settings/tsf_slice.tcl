@@ -5,13 +5,12 @@ set block_masters {}
 
 # FLOORPLAN
 # The core is sized from the synthesized cell area with scan flops. Placement
-# repair, the clock tree and hold buffers add about 17% to it, the last 5%
-# after detailed placement, and the routed design is held to 53%. Up to S8
-# the growth was taken at 21%; S8's routed round, which mends only the hold
-# ends under its margin, grew 5,321 um2 to 6,233 um2 (17%), and the core
-# sized for 21% left S8 at 51.45% (R21).
+# repair, the clock tree and hold buffers add about 19% to it, the last 5%
+# after detailed placement, and the routed design is held to 53%. A trial
+# build of S11 grew 5,591 um2 to 6,663 um2 (19.2%); sized for 17%, as S8 had
+# grown, its core read 54.00% in A0 and 54.47% in B0.
 set target_utilization 0.53
-set area_growth 1.17
+set area_growth 1.19
 # The specification's limits freeze the slice's outline at RTL freeze (19,850
 # to 20,450 um2 of die). The core sized for 53% may fall under it, since the
 # cells shrank after the freeze: S9's die read 19,733 um2 (R22). It is then
@@ -21,7 +20,12 @@ set die_area_min 19850.0
 set die_area_max 20450.0
 set route_growth 1.05
 set aspect_ratio 1.3
-set core_margin 2.16
+# The south edge, with the ports, and the north edge keep 2.16 um between core
+# and die. The west and east edges carry no port and take 1.08 um, which
+# leaves the core sized for 53% within the frozen outline. Both sums are
+# multiples of 0.432 um, so the die stays on the top's M5 pin pitch.
+set core_margin_y 2.16
+set core_margin_x 1.08
 set min_core_height 112.32
 set routing_layers M2-M6
 set clock_routing_layers M4-M6
@@ -64,6 +68,10 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # The tree is built to 50 ps of transition, inside the later stepping's 65 ps,
 # from SLVT buffers, which keep insertion well under the 250 ps budget.
 set cts_max_slew 50
+# The routed A0 slew session mends any clock net over 58.5 ps, B0's 65 ps
+# less 10%, since the B0 ECO may not touch the tree.
+set clock_slew_limit 58.5
+set clock_slew_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 30
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 

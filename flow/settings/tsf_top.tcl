@@ -105,6 +105,10 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # tree stays under 57 ps. The slice views carry the slices' own insertion,
 # so the tree reaches their clock pins that much earlier.
 set cts_max_slew 40
+# The routed A0 slew session mends any clock net over 58.5 ps, B0's 65 ps
+# less 10%, since the B0 ECO may not touch the tree.
+set clock_slew_limit 58.5
+set clock_slew_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_skew 30
 # The tree balances each slice's clock pin to the slice's latest insertion
 # from its view (161 ps at SS; the earliest is 125 ps), but the slices'
