@@ -65,11 +65,14 @@ Top units
    * - ``tsf_dispatcher``
      - registers the input, parses the header, reads the query entry, takes a
        tag, picks a lane by credits (round robin, an idle lane first) and
-       streams the block to it
+       streams the block to it; keeps a copy of the old entry for a header
+       that waits at the input while a commit changes its entry
      - none
    * - ``tsf_query_table``
      - 64 entries of 256 bits, with 64 valid flags cleared by ``rst_n`` and
-       set by a commit
+       set by a commit; a commit reads the old entry, writes the new one and
+       passes the old one to the dispatcher, holding headers back for three
+       cycles
      - one 64x256 SRAM
    * - ``tsf_desc_queue``
      - each open block's descriptor by tag, for its trailer
@@ -122,8 +125,13 @@ Slice units
      - none
 
 The two decoders share the stream buffer's single port through small
-prefetch buffers. Rows of one lane leave in decode order, and the lane's
-marker follows its last row.
+prefetch buffers of two words each (128-bit halves for the timestamp
+decoder, 256-bit words for the value decoder). A buffer asks for word k+2
+once the cursor is in the last part of word k (36 bits for timestamps, 128
+for values). A word that arrives before the cursor has left word k keeps
+its last part in a stage register until then, so a lane keeps one point a
+cycle on the widest codes. Rows of one lane leave in decode order, and the lane's marker follows
+its last row.
 
 Cursor loop
 ~~~~~~~~~~~
@@ -652,7 +660,9 @@ Slice size
 The plan first assumed 24,000 cells at about 0.16 um2 per slice and 14,000
 for the top's own logic. The first synthesis (R01) gave about 30,000 and
 22,500, since every ASAP7 flop is a DFFHQN with an inverter on its output.
-The sizes below follow the synthesis of the frozen RTL (commit 64f7949).
+The sizes below follow the synthesis of the current RTL, which adds the
+prefetch stage registers and the query entry copy to the frozen RTL of
+commit 64f7949.
 
 .. list-table::
    :header-rows: 1
@@ -661,14 +671,14 @@ The sizes below follow the synthesis of the frozen RTL (commit 64f7949).
      - Derivation
      - Area (um2)
    * - Standard cells after synthesis
-     - 29,814 cells, 8,803 of them flops
-     - 4,514
+     - 31,526 cells, 9,143 of them flops
+     - 4,758
    * - With scan flops
      - flops swapped for SDFH at the floorplan
-     - 5,321
+     - 5,591
    * - After clock tree, repair and hold buffers
-     - about +21% (``area_growth`` 1.21)
-     - 6,440
+     - about +19% (``area_growth`` 1.19)
+     - 6,653
    * - Stream buffers
      - 4 x 33.25 x 46.80
      - 6,224
@@ -679,31 +689,29 @@ The sizes below follow the synthesis of the frozen RTL (commit 64f7949).
      - 6,224 + 562
      - 6,786
    * - Core at 53%
-     - 6,440 / 0.53 + 6,786, on whole rows at 1.3:1
-     - 19,021 (157.25 x 120.96 um)
+     - 6,653 / 0.53 + 6,786, on whole rows at 1.3:1
+     - 19,334 (159.84 x 120.96 um)
    * - Outline
-     - core and a 2.16 um margin on each side
-     - 20,241 (161.57 x 125.28 um)
+     - core, 2.16 um margins south and north, 1.08 um west and east
+     - 20,295 (162.00 x 125.28 um)
 
 Utilization is standard-cell area (taps included, fill and decap excluded)
-over core area less macro area, measured on the routed database. The routed
-slice (R05, layout S7) holds 6,405 um2 of cells at 52.4%.
-
-Release 1.3's slice (layout S10, R23) is sized by the floorplan script in
-the same way, from the synthesized cells with their scan twins grown by 17%
-(what S8 showed from synthesis to routing), on whole rows of 2.16 um with
-the width from the area; the core is then widened by whole steps of 0.432
-um until the die meets the least area of the frozen outline, 19,850 um2. Its
-core is 157.25 x 118.80 um and its outline 161.57 x 123.12 um, 19,892 um2;
-the routed utilization is 53.22% (A0) and 53.48% (B0).
+over core area less macro area, measured on the routed database. The
+floorplan script sizes the core in the same way from the synthesized cells
+with their scan twins: the height on whole rows of 2.16 um, the width from
+the area in steps of 0.432 um. Where that die falls under the least area of
+the frozen outline (19,850 um2), the core is widened by whole steps until it
+meets it, and a die over the greatest (20,450 um2) stops the floorplan. The
+routed slice of R24 (layout S11) holds 6,639 um2 of cells at 52.91% (A0) and
+53.26% (B0).
 
 Slice placement
 ~~~~~~~~~~~~~~~
 
-* All slice ports are on the long south edge (142 um), which faces the spine.
+* All slice ports are on the long south edge (162 um), which faces the spine.
 * Lane 0's two stream buffers are stacked at the west edge, placed MY with
   their pins facing east. Lane 1's are stacked at the east edge, placed R0
-  with their pins facing west. A stack is 93.6 um tall in a 109 um core.
+  with their pins facing west. A stack is 93.6 um tall in a 121 um core.
 * Each lane's logic fills the middle toward its own buffers, leaving about
   75 um of width between the stacks.
 * The compactor and row FIFO sit at the middle of the south edge, beside the
@@ -732,7 +740,7 @@ Slice placement
      - four fifths of the edge from the west corner
 
 Ports other than the rows are on M5 at 0.144 um, so the dispatch group with
-the clock takes about 44 um of the 142 um edge. The 132 row pins on M3 at
+the clock takes about 44 um of the 162 um edge. The 132 row pins on M3 at
 0.108 um take about 14 um.
 
 Top size
@@ -746,15 +754,13 @@ only twice. The channel between the two slices of a row is at most 12 um.
 
 * Height: 2 x 125.28 um of slice outlines and a spine of 30.24 um give a core
   280.80 um high.
-* Width: at 2:1 the core is 561.60 um wide. Two slices of 161.57 um and a
-  channel of 10.80 um leave 114.05 um at each end for the end blocks.
-* With a 2.16 um margin the outline is 565.92 x 285.12 um, 161,354 um2.
-
-Release 1.3's top (layout T15, R23) follows the same rules on S10's outline:
-the core is 2 x 123.12 + 30.24 = 276.48 um high and, at 2:1, 552.96 um
-wide, widened to 561.60 um so that the die's east edge ends half a bump pad
-past an M9 bundle of the mesh. The west end keeps 109.73 um and the east end
-takes 117.94 um. The outline is 565.92 x 280.80 um, 158,910 um2.
+* Width: at 2:1 the core is 561.60 um wide. Two slices of 162.00 um and a
+  channel of 10.80 um leave 113.62 um at the west end and 113.18 um at the
+  east end for the end blocks.
+* The die's east edge must end half a bump pad past an M9 bundle of the
+  mesh, and the floorplan script widens the core until it does. With a
+  2.16 um margin the outline is 565.92 x 285.12 um, 161,355 um2, which meets
+  that already.
 
 The first plan, from the estimated slice of 142 x 109 um, gave about
 500 x 250 um.
@@ -1056,7 +1062,9 @@ RTL freeze
 
 The RTL was frozen at commit 64f7949, after the first full pass to GDS at
 both levels and the fixes that the four-state check and the sign-off
-command's mutant baseline called for. ``LANES`` stays 2 (the first
+command's mutant baseline called for. The RTL of the current layouts (S11 and
+T16) adds the mends of two defects to it, the query entry of a waiting
+block and the prefetch of wide codes (R24). ``LANES`` stays 2 (the first
 synthesis's count and area are in the run records). From the freeze on, an
 RTL change needs a reason from a report, a review or a failing test, written
 in its commit message, and the B0 ECO changes no RTL.
