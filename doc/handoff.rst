@@ -6,8 +6,9 @@ places four copies of one hardened slice (``tsf_slice``). Two revisions are
 delivered. A0 is the frozen layout with the base margins. B0 is the ECO on
 the routed A0 databases of both levels, for 10 ps of hold uncertainty and a
 65 ps transition limit, with logic, macros, pins, outline and clock tree
-unchanged. Each revision and level gets the same set of views, gathered by
-``make handoff`` under ``build/handoff/REVISION/LEVEL/``. Release 1.1
+unchanged, the clock nets' wires included. Each revision and level gets the
+same set of views, gathered by ``make handoff`` under
+``build/handoff/REVISION/LEVEL/``. Release 1.1
 (commit a11394a; layout T10 and its B0 ECO) delivers the views that
 ``make handoff`` gathered from its sign-off runs (R17). Release 1.2
 (commit 3e81f58; layout T11 of the top, S7 of the slice, and the B0 ECO of
@@ -15,7 +16,9 @@ both) delivers the views that ``make handoff`` gathered from its release
 runs (R19), 13 files a level and revision. Release 1.3 (commit 3a9e71c;
 layout S10 of the slice, T15 of the top, and the B0 ECO of both) delivers
 the views that ``make handoff`` gathered from its release runs (R23), 13
-files a level and revision.
+files a level and revision. The current layouts (slice S11, top T16 and the
+B0 ECO of both, on the mended RTL) are signed off by R24's record run and
+are not released.
 
 Views
 -----
@@ -126,11 +129,17 @@ run, or while it was gathered, is not handed off until it has a new run.
 Results for the hand-off note
 -----------------------------
 
-Sign-off's setup report at SS lists the five worst paths of each path group. In
-the slice's ``clk`` group one of them ends on the value decoder's cursor, so
-that is the loop's sign-off slack; no timestamp cursor path is among them, so
-its slack is at least that of the fifth path. The layout flow's own figures,
-from its extraction of the same routed database, are given beside them.
+The figures below are those of the current layouts, slice S11 and top T16
+with the B0 ECO of both, from R24's ``make signoff`` with ``--record``.
+
+Sign-off's setup report at SS lists the five worst paths of each path group.
+In the slice's ``clk`` group all five run from lane 0's timestamp decoder's
+``stage2_prefix[0]`` to its ``delta`` register, the worst at +40.4 ps (A0)
+and +40.5 ps (B0) and the fifth at +59.2 ps in both. No cursor-to-cursor path
+is among them, so both cursor loops have at least +59.2 ps at sign-off. The
+layout flow's own figures, from its extraction of the same routed database,
+are given beside them. Both loops are inside the slice, so the top's layout
+does not change them.
 
 .. list-table:: Cursor loop slack at SS with extracted parasitics
    :header-rows: 1
@@ -141,46 +150,15 @@ from its extraction of the same routed database, are given beside them.
      - A0, flow
      - B0, flow
    * - Timestamp decoder cursor loop
-     - at least +109.5 ps
-     - at least +109.3 ps
-     - +120.8 ps
-     - +120.8 ps
+     - at least +59.2 ps
+     - at least +59.2 ps
+     - +110.7 ps
+     - +110.7 ps
    * - Value decoder cursor loop
-     - +109.5 ps
-     - +109.3 ps
-     - +97.2 ps
-     - +97.2 ps
-
-The sign-off figures come from the slice's whole runs on commit 574c0a4
-(R13, ``tsf_slice`` on S7 and ``tsf_slice_b0`` on the slice's ECO layout),
-which equal those of R12 and of R16's ``make signoff`` on commit 778082b,
-and the flow figures from the finish and ECO stages of the same layouts.
-Both loops are inside the slice, so the top's layout does not change them.
-R18's and R19's runs on T11 read the same slice layouts (md5 b933017e and
-7f707171), and their setup slack at SS, +91.8 ps (A0) and +90.2 ps (B0),
-equals R13's for the slice's worst path. R19's release runs, read again,
-list the value decoder's cursor loop (lane 0, ``cursor[2]`` to
-``cursor[13]``) among the five worst paths of the ``clk`` group at +109.5 ps
-(A0) and +109.3 ps (B0), as in the table, and no timestamp cursor path.
-
-On S8 (R21, commit e181024, not released and not handed off) the slice's
-record runs list no cursor-to-cursor path among the five worst paths of the
-``clk`` group, whose fifth is at +113.3 ps (A0) and +112.5 ps (B0), so both
-loops have at least that much; three of the five start at the value
-decoder's ``cursor[8]`` of lane 1 and end on the lane's memory enable and
-address (+105.0 ps in A0, +104.7 ps in B0). The flow's finished and ECO
-stages read the timestamp loop at +144.6 and +145.5 ps and the value loop
-at +128.3 and +128.4 ps.
-
-On S10, release 1.3's slice (R23, record runs on commits 859716b and
-8c7849c, which build it to the same digest), the
-record runs list no cursor-to-cursor path among the five worst paths of the
-``clk`` group either. Its worst is ``u_row_fifo.g_partition[1].level[3]``
-into ``event_error`` at +51.9 ps (A0) and +51.4 ps (B0), and the other four
-run from lane 0's ``u_filter.time_high[2]`` to its ``passed`` bits, the fifth
-at +56.0 ps (A0) and +56.5 ps (B0). So both loops have at least that much at
-sign-off. The flow's finished and ECO stages read the timestamp loop at
-+120.5 and +120.3 ps and the value loop at +112.9 and +114.3 ps.
+     - at least +59.2 ps
+     - at least +59.2 ps
+     - +108.8 ps
+     - +108.8 ps
 
 The ECO's size is counted by ``make check-eco-size`` from the routed A0 and
 B0 DEFs. Taps, fill and decap cells are not counted, and a moved cell is one
@@ -195,56 +173,26 @@ whose origin changed.
      - Moved
      - Total
      - 3% cap
-     - Run
    * - ``tsf_slice``
-     - 651
-     - 548
+     - 517
+     - 364
      - 0
-     - 1,199
-     - 1,227 (of 40,913)
-     - R11, rebuilt in R12
+     - 881
+     - 1,266 (of 42,206)
    * - ``tsf_top``
-     - 168
-     - 146
-     - 37
-     - 351
-     - 1,389 (of 46,327)
-     - R16 (ECO on T10, commit 778082b)
-   * - ``tsf_top``
-     - 785
-     - 303
-     - 59
-     - 1,147
-     - 1,323 (of 44,104)
-     - R18 (ECO on T11, commit e3394fd)
-   * - ``tsf_slice``
-     - 314
-     - 716
-     - 0
-     - 1,030
-     - 1,190 (of 39,671)
-     - R21 (ECO on S8, commit e181024)
-   * - ``tsf_top``
-     - 357
-     - 106
-     - 12
-     - 475
-     - 1,288 (of 42,949)
-     - R21 (ECO on T12, commit e181024)
-   * - ``tsf_slice``
-     - 279
-     - 633
-     - 129
-     - 1,041
-     - 1,199 (of 39,998)
-     - R23 (ECO on S10, commits 859716b and 8c7849c)
-   * - ``tsf_top``
-     - 81
-     - 68
-     - 1
-     - 150
-     - 1,281 (of 42,733)
-     - R23 (ECO on T15, commit 8c7849c)
+     - 181
+     - 151
+     - 16
+     - 348
+     - 1,311 (of 43,722)
+
+The B0 clock tree is A0's: the ECO neither resizes nor moves a cell of the
+tree or a register, clock gate or memory that it clocks, mends their slow
+nets with buffers, and lets the router work around the clock nets' wires
+without laying them again. ``make check-clock-wires`` compares every clock
+net's wire segments and routing rule between the A0 and B0 finished DEFs,
+and it runs among B0's own checks in ``make signoff``. In R24 all 548 clock
+nets of the slice and all 702 of the top keep A0's wires.
 
 Not run or estimated
 --------------------

@@ -173,11 +173,12 @@ Power
   top's inside the block.
 * The block's analysis places the bumps of each rail on a 50 um grid with
   16 um pads, the rails 25 um apart in both directions. From the block's
-  lower-left corner, VDD bumps sit at x = 57.92 um and y = 22.65 um plus
-  multiples of 50 um, VSS bumps at x = 32.92 um and y = 47.65 um plus
-  multiples of 50 um (release 1.3, layout T15, on an outline of 565.92 x
-  280.80 um; ``signoff/tsf_top_bumps.toml`` lists every feed point). Each column lies
-  over a bundle of five M9 straps of its rail. The chip's bump map must put
+  lower-left corner, VDD bumps sit at x = 57.92 um and y = 26.97 um plus
+  multiples of 50 um, VSS bumps at x = 32.92 um and y = 51.97 um plus
+  multiples of 50 um (layout T16, on an outline of 565.92 x 285.12 um;
+  ``signoff/tsf_top_bumps.toml`` lists every feed point). Release 1.3's T15,
+  4.32 um less tall, has its rows 4.32 um lower. Each column lies over a
+  bundle of five M9 straps of its rail. The chip's bump map must put
   a bump of the right rail over every bundle, or the block's IR figures do
   not hold.
 * Signals stay on M1 to M7. The chip routes nothing over the block.
