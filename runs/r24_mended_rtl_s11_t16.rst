@@ -133,6 +133,12 @@ cycles for 100 rows before, 100 after, with 5 cycles from one block's last row
 to the next block's first in both cases. The specification states no figure
 for that gap, so the bench prints it and does not judge it.
 
+The whole-block rate of ``+test=pass_all`` reads 3,839 points a kcycle
+(96.0% of one point a cycle per slice, at least 95%) against 3,923 before,
+and the workload's sustained figure 8,050 against 7,981. Narrow codes take
+the same cycles as before in a lone lane; why the pass-all run lost 2.1% was
+not traced.
+
 B0 clock wires
 --------------
 
