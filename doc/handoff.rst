@@ -16,9 +16,10 @@ both) delivers the views that ``make handoff`` gathered from its release
 runs (R19), 13 files a level and revision. Release 1.3 (commit 3a9e71c;
 layout S10 of the slice, T15 of the top, and the B0 ECO of both) delivers
 the views that ``make handoff`` gathered from its release runs (R23), 13
-files a level and revision. The current layouts (slice S11, top T16 and the
-B0 ECO of both, on the mended RTL) are signed off by R24's record run and
-are not released.
+files a level and revision. Release 1.4 (commit 089d830; layout S11 of the
+slice, T16 of the top, and the B0 ECO of both, on the mended RTL) delivers
+the views that ``make handoff`` gathered from its release runs (R24), 13
+files a level and revision.
 
 Views
 -----
@@ -129,8 +130,8 @@ run, or while it was gathered, is not handed off until it has a new run.
 Results for the hand-off note
 -----------------------------
 
-The figures below are those of the current layouts, slice S11 and top T16
-with the B0 ECO of both, from R24's ``make signoff`` with ``--record``.
+The figures below are release 1.4's, slice S11 and top T16 with the B0 ECO
+of both, from R24's ``make signoff`` with ``--record``.
 
 Sign-off's setup report at SS lists the five worst paths of each path group.
 In the slice's ``clk`` group all five run from lane 0's timestamp decoder's
@@ -234,6 +235,17 @@ Not run or estimated
   release 1.3's twelve views the first rising clock-to-output value falls
   from SS to TT to FF (the slice's 150.0, 104.1 and 78.9 ps in both
   revisions; the top's 540.7, 403.5 and 329.4 ps in A0, R23).
+* Both configurations of each level of release 1.4 are signed off on
+  layouts S11 and T16 in R24's ``make signoff`` with ``--record`` on commit
+  0b8dba9, from an empty build folder, and passed ``--release`` in a second
+  call on commit 089d830 in the same build folder. ``make handoff`` then
+  gathered both revisions' views from the release runs in the same
+  worktree: 13 files a level, each sign-off run's record matching the files
+  that it read, and every plain SDC file passing its read-back check. In
+  release 1.4's twelve views the first rising clock-to-output value falls
+  from SS to TT to FF (the slice's 147.7, 102.5 and 77.6 ps in both
+  revisions; the top's 607.0, 451.4 and 366.3 ps in A0 and 612.3, 455.9
+  and 370.4 ps in B0, R24).
 * Each timing view is written in a session with one corner loaded. In all
   twelve views the first rising clock-to-output value falls from SS to TT to
   FF (the slice's 154.2, 106.8 and 80.6 ps; the top's 557.6, 411.6 and 332.0

@@ -1,13 +1,14 @@
-R24 Mended RTL, slice layout S11, top layout T16, a B0 ECO that keeps A0's clock wires
-========================================================================================
+R24 Mended RTL, slice layout S11, top layout T16, a B0 ECO that keeps A0's clock wires, release 1.4
+===================================================================================================
 
 Three faults called for a new layout of both levels. A block whose header
 waited at the input took a query entry committed after the header was
 accepted. A lane decoded below one point a cycle on the widest codes, and
 missed the latency bound. The B0 ECO laid clock nets anew, while the clock
 tree is to stay frozen. This run mends the RTL and the ECO, adds the tests,
-lays out both levels again (slice S11, top T16) with their B0 ECO, and runs
-one ``make signoff`` with ``--record`` from an empty build folder.
+lays out both levels again (slice S11, top T16) with their B0 ECO, runs
+one ``make signoff`` with ``--record`` from an empty build folder and one
+with ``--release`` on the commit that adds its record (release 1.4).
 
 .. image:: pictures/r24_top_t16.png
 
@@ -278,6 +279,42 @@ with other wires).
      - 99.76%, 20 cycles
      - 100.63%, 19 cycles
 
+Release call
+------------
+
+Commit 089d830 adds the record's ``runs/signoff.csv`` and the bump file of
+T16's mesh (``make bumps``' generator on T16's routed DEF): T16's die is
+4.32 um taller than T15's, so its top rows of bumps sit 4.32 um higher, and
+the record call had read T15's file. ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=2 SIGNOFF_THREADS=7 THREADS=8`` then ran on 089d830 in the same
+worktree and build folder, from 00:28 to 01:51 (1 h 23 min). It rebuilt
+nothing and ended:
+
+.. code-block:: text
+
+   tsf_slice      SIGNOFF PASS tsf_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   tsf_top        SIGNOFF PASS tsf_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   tsf_slice_b0   SIGNOFF PASS tsf_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   tsf_top_b0     SIGNOFF PASS tsf_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+   own-checks-A0  PASS: check-scan-shift check-four-state check-gate-hold check-reports
+   own-checks-B0  PASS: check-scan-shift check-four-state check-gate-hold check-reports check-clock-wires
+
+On T16's bumps the top's drop reads 1.73% on VDD and 1.66% on VSS (1.82% and
+1.93% on T15's), in both revisions:
+
+.. code-block:: text
+
+   tsf_top   drop/VDD 1.7324 % (at most 2), 12.1 mV at u_query_table.u_sram.u_macro (18.785, 259.632)
+   tsf_top   drop/VSS 1.658 % (at most 2), 11.6 mV at u_desc_queue.u_sram.u_macro (555.4, 261.744)
+
+Release 1.4 is commit 089d830. ``make handoff THREADS=6`` then gathered both
+revisions from the release runs in the same worktree in 2 min: 13 files a
+level and revision, every run's record matching the files that it read
+(``PASS signoff_inputs``) and every plain SDC file passing its read-back
+check. The first rising clock-to-output value of the views falls from SS
+to TT to FF at both levels (slice 147.7, 102.5, 77.6 ps; top A0 607.0,
+451.4, 366.3 ps).
+
 B0 skew
 -------
 
@@ -321,5 +358,3 @@ Not run
 * A keep-out around the held clock wires (see B0 skew).
 * A bound on the gap between two blocks of one lane: the bench prints it (5
   cycles), since the specification states none.
-* The record call read T15's bump file; the file of T16's mesh (top rows
-  4.32 um higher) is committed after it in 089d830.
