@@ -345,16 +345,35 @@ was proved. For slice 96 a probe (a patched copy of the RTL, not committed)
 printed every use of the timestamp decoder's next-word fetch on all 17
 bench runs and found none, against 9 to 396 a run for the value decoders.
 
+Correlation
+-----------
+
+``make correlate THREADS=2 CORRELATE_JOBS=4`` on the release's build folder
+(3 min 47 s) ended ``correlation: PASS (clock within 2 ps, hold within 1
+ps)``:
+
+.. code-block:: text
+
+   | tsf_top a0 SS flow | clock | 9864 | 0 | -0.49 | +0.03 | u_query_table.u_sram.u_macro/clk | 416.75 |
+   | tsf_slice a0 FF flow | hold | 200 | 0 | +0.43 | -0.01 | u_row_fifo.u_value_half.u_macro/wdata_in[21] | 6.82 |
+   | tsf_top a0 SS flow | setup | 200 | 0 | -39.55 | -1.56 | s_axis_tready | 127.88 |
+   | tsf_top a0 SS estimate | clock | 9864 | 0 | -37.34 | -12.90 | scan_lockup_0_g_slice[0].u_slice/CLK | 445.99 |
+
+The top's estimate on a global route, on which the tree stage balances the
+tree, reads the clock up to 37.3 ps early (T15: 26.1 ps), at the lockup
+latch that launches the worst skew pair. That was not traced.
+
 CI
 --
 
 ``HOME=<empty> CI_THREADS=4 bash .ci/run`` in a fresh clone of commit
-0b8dba9, beside the record call: 15 passed, 0 failed, 996 s.
+0b8dba9, beside the record call: 15 passed, 0 failed, 996 s. The same with
+``CI_THREADS=6`` in a fresh clone of commit 696488b, which adds the record,
+the bump file and documents: 15 passed, 0 failed, 672 s.
 
 Not run
 -------
 
-* ``make correlate`` on S11 and T16.
 * A keep-out around the held clock wires (see B0 skew).
 * A bound on the gap between two blocks of one lane: the bench prints it (5
   cycles), since the specification states none.
