@@ -50,6 +50,7 @@ class Run:
         self.beats = []
         self.blocks = []
         self.rows = []
+        self.points = []
         self.queries = [None] * 128
         self.initial = set()
         self.params = []
@@ -79,6 +80,7 @@ class Run:
             "entry": entry_index,
         })
         self.rows.extend(result["rows"])
+        self.points.extend(result["points"])
         return len(self.blocks) - 1
 
     def add_block(self, packet, entry_index, use_alternate=False, valid=True):
@@ -121,6 +123,10 @@ class Run:
             out.write(NOTE)
             for time, value in self.rows + [(0, 0)]:
                 out.write("%016x%016x\n" % (time, value))
+        with open(os.path.join(folder, self.name + ".points.hex"), "w") as out:
+            out.write(NOTE)
+            for index in self.points + [0]:
+                out.write("%04x\n" % index)
         with open(os.path.join(folder, self.name + ".queries.hex"), "w") as out:
             out.write(NOTE)
             for entry in self.queries:

@@ -326,12 +326,14 @@ def evaluate_packet(beats, entry):
 
     entry is the query table entry (value_low, value_high, time_low, time_high) as the
     header sees it, or None when the entry is not valid. Returns a dict with the header,
-    status, rows [(time, value)], whether point 0 passes, and the trailer (tag 0).
+    status, rows [(time, value)], the index of each row's point, whether point 0 passes,
+    and the trailer (tag 0).
     """
     header = parse_header(beats[0])
     ts_beats = header["ts_beats"]
     value_beats = header["value_beats"]
     rows = []
+    points = []
     first_passes = False
     first_pass = None
     length_ok = (ts_beats != 0 and value_beats != 0 and len(beats) <= MAX_BEATS
@@ -358,6 +360,7 @@ def evaluate_packet(beats, entry):
         for index in range(good):
             if point_passes(times[index], values[index], entry, header["predicate"]):
                 rows.append((times[index], values[index]))
+                points.append(index)
                 if first_pass is None:
                     first_pass = index
                 if index == 0:
@@ -366,6 +369,7 @@ def evaluate_packet(beats, entry):
         "header": header,
         "status": status,
         "rows": rows,
+        "points": points,
         "first_passes": first_passes,
         "first_pass": first_pass,
         "trailer": trailer_bits(header, 0, len(rows), status),
