@@ -126,9 +126,11 @@ module tsf_tb;
   );
 
   // CASE DATA
+  localparam string CASE_FILES [6] = '{".info.hex", ".beats.hex", ".blocks.hex", ".rows.hex", ".points.hex", ".queries.hex"};
   logic [259:0] beat_mem [MAX_BEATS];    // tlast, data
   logic [191:0] block_mem [MAX_BLOCKS];  // first passing point, row offset, beats, first beat, trailer
   logic [127:0] row_mem [MAX_ROWS];
+  logic [15:0]  point_mem [MAX_ROWS];    // index of each row's point in its block
   logic [255:0] query_mem [128];         // entries, then their alternates
   logic [31:0]  info [64];
   string test;
@@ -189,6 +191,7 @@ module tsf_tb;
   longint      serial = 0;
   int          outstanding = 0;
   logic [127:0] lane_rows [GLOBAL_LANES][LANE_ROWS];
+  longint      lane_row_cycles [GLOBAL_LANES][LANE_ROWS];
   int          lane_count [GLOBAL_LANES];
   longint      lane_first_row_cycle [GLOBAL_LANES];
   longint      lane_last_row_cycle [GLOBAL_LANES];
@@ -204,6 +207,10 @@ module tsf_tb;
   longint      accepted_beats = 0;
   longint      ready_low_cycle = -1;
   longint      block_header_cycle [MAX_BLOCKS];
+  longint      block_trailer_cycle [MAX_BLOCKS];
+  int          block_rows_timed [MAX_BLOCKS];
+  longint      row_cycle [MAX_ROWS];  // cycle in which each expected row left
+  longint      trailer_points = 0;    // header counts of the trailers seen
   realtime     block_header_time [MAX_BLOCKS];
   int          block_lane [MAX_BLOCKS];
   int          latency_max = 0;
@@ -248,18 +255,25 @@ module tsf_tb;
       lane_passed[lane] = 0;
       lane_errors[lane] = 0;
     end
+    for (int block = 0; block < MAX_BLOCKS; block++) begin
+      block_trailer_cycle[block] = -1;
+      block_rows_timed[block] = 0;
+    end
     issued = 0;
     outstanding = 0;
     blocks_in = 0;
     trailers_out = 0;
+    trailer_points = 0;
   endtask
 
   initial begin
     clear_scoreboard();
     for (int lane = 0; lane < GLOBAL_LANES; lane++)
       lane_last_serial[lane] = -1;
-    for (int block = 0; block < MAX_BLOCKS; block++)
+    for (int block = 0; block < MAX_BLOCKS; block++) begin
       block_lane[block] = -1;
+      block_header_cycle[block] = -1;
+    end
   end
 
   // TRAILER CHECK
@@ -269,6 +283,9 @@ module tsf_tb;
     int expected_rows;
     int offset;
     int shown;
+    int index;
+    int previous;
+    int timed;
     logic [127:0] expected;
     longint latency;
     longint span;
@@ -307,6 +324,25 @@ module tsf_tb;
         shown++;
       end
     end
+
+    // point of each row
+    previous = -1;
+    timed = 0;
+    while (timed < lane_count[lane] && timed < expected_rows) begin
+      index = int'(point_mem[offset + timed]);
+      if ($isunknown(point_mem[offset + timed]) || index <= previous || index >= block_points(block)
+          || (timed == 0 && index != block_first_pass(block))) begin
+        fail($sformatf("lane %0d block %0d row %0d: point index %0d after %0d, first passing point %0d, %0d points",
+                       lane, block, timed, point_mem[offset + timed], previous, block_first_pass(block), block_points(block)));
+        break;
+      end
+      previous = index;
+      row_cycle[offset + timed] = lane_row_cycles[lane][timed];
+      timed++;
+    end
+    block_rows_timed[block] = timed;
+    block_trailer_cycle[block] = cycle;
+    trailer_points += longint'(seen[60:48]);
 
     // latency of a block that qualifies, less the points decoded before its first row
     if (expected_rows > 0 && lane_count[lane] > 0 && block_first_pass(block) != NO_PASS
@@ -457,6 +493,7 @@ module tsf_tb;
                   lane_ready_low_at_first[lane] = ready_low_cycle;
                 end
                 lane_rows[lane][lane_count[lane]] = slot;
+                lane_row_cycles[lane][lane_count[lane]] = cycle;
                 lane_last_row_cycle[lane] = cycle;
                 lane_count[lane]++;
               end
@@ -850,24 +887,77 @@ module tsf_tb;
   endtask
 
   // MEASUREMENT
-  task automatic report_rate(input string name, input int first, input int last, output longint rate);
+  // Rows carry no tag, so a row's block and point index are known only once its lane's trailer has
+  // left. The decoded count of a cycle is worked out after the run from the cycle kept for each row.
+  // Both counts take the transfers of the cycles before the given one.
+  function automatic longint decoded_before(longint snapshot);
     longint points;
-    longint cycles;
+    int latest;
+    int offset;
 
     points = 0;
-    for (int block = first; block < last; block++)
-      points += block_points(block);
-    cycles = block_header_cycle[last] - block_header_cycle[first];
+    for (int block = 0; block < int'(info[1]); block++) begin
+      if (block_trailer_cycle[block] < 0)
+        continue;
+      if (block_trailer_cycle[block] < snapshot) begin
+        points += block_points(block);
+        continue;
+      end
+      latest = -1;
+      offset = block_row_offset(block);
+      for (int row = 0; row < block_rows_timed[block]; row++)
+        if (row_cycle[offset + row] < snapshot)
+          latest = int'(point_mem[offset + row]);
+      points += latest + 1;
+    end
+    return points;
+  endfunction
+
+  function automatic longint accepted_before(longint snapshot);
+    longint points;
+
+    points = 0;
+    for (int block = 0; block < int'(info[1]); block++)
+      if (block_header_cycle[block] >= 0 && block_header_cycle[block] < snapshot)
+        points += block_points(block);
+    return points;
+  endfunction
+
+  task automatic report_rate(input string name, input int first, input int last, output longint rate);
+    longint start;
+    longint finish;
+    longint cycles;
+    longint decoded;
+    longint accepted;
+    longint total;
+
+    start = block_header_cycle[first];
+    finish = block_header_cycle[last];
+    cycles = finish - start;
     rate = 0;
-    if (cycles <= 0) begin
+    if (start < 0 || cycles <= 0) begin
       fail($sformatf("%s window has no length", name));
       return;
     end
-    rate = points * 1000 / cycles;
+
+    // count checks
+    total = decoded_before(cycle + 1);
+    if (total != trailer_points)
+      fail($sformatf("%s: %0d points decoded at the end, but the trailers that left carry %0d", name, total, trailer_points));
+    if (decoded_before(start) > accepted_before(start) || decoded_before(finish) > accepted_before(finish))
+      fail($sformatf("%s: more points decoded than accepted at the input (%0d of %0d at the start, %0d of %0d at the end)",
+                     name, decoded_before(start), accepted_before(start), decoded_before(finish), accepted_before(finish)));
+
+    decoded = decoded_before(finish) - decoded_before(start);
+    accepted = accepted_before(finish) - accepted_before(start);
+    rate = decoded * 1000 / cycles;
     $display("FIGURE %s %0d", name, rate);
     $display("FIGURE %s_window_start_ns %0.1f", name, block_header_time[first]);
     $display("FIGURE %s_window_end_ns %0.1f", name, block_header_time[last]);
-    $display("INFO %s: %0d points of blocks %0d to %0d in %0d cycles", name, points, first, last - 1, cycles);
+    $display("INFO %s: %0d points decoded from the header of block %0d to that of block %0d in %0d cycles",
+             name, decoded, first, last, cycles);
+    $display("INFO %s: %0d points accepted at the input in the same window, %0d per 1000 cycles",
+             name, accepted, accepted * 1000 / cycles);
   endtask
 
   task automatic check_lane_counters();
@@ -1633,15 +1723,28 @@ module tsf_tb;
   // MAIN
   initial begin
     string base;
+    int file;
     realtime watchdog_ns;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     base = {"tests/cases/", test};
+    foreach (CASE_FILES[k]) begin
+      file = $fopen({base, CASE_FILES[k]}, "r");
+      if (file == 0)
+        fail({"missing case file ", base, CASE_FILES[k]});
+      else
+        $fclose(file);
+    end
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
     $readmemh({base, ".info.hex"}, info);
     $readmemh({base, ".beats.hex"}, beat_mem);
     $readmemh({base, ".blocks.hex"}, block_mem);
     $readmemh({base, ".rows.hex"}, row_mem);
+    $readmemh({base, ".points.hex"}, point_mem);
     $readmemh({base, ".queries.hex"}, query_mem);
     if ($isunknown(info[1]) || info[1] == 0) begin
       $display("BENCH FAIL no cases for test %s", test);
