@@ -203,7 +203,9 @@ A slice writes its row FIFO through one port, one row per cycle. When both
 lanes of a slice pass every point, that slice runs at one point per cycle,
 and a query that passes whole blocks runs at 4 points per cycle for the
 block, half the peak. This is a stated limit of the design, not a fault. The
-bench's whole-block run records the rate it sees.
+bench's whole-block run records the rate it sees, counted as for the
+sustained target below, and fails under 95% of one point per cycle per
+slice.
 
 Sustained target
 ~~~~~~~~~~~~~~~~
@@ -212,11 +214,17 @@ The target is 95% of 4 x ``LANES`` points per cycle, 7.6 at ``LANES`` = 2,
 on a workload of blocks of 300 to 500 points at 28 to 32 bits per point and
 50% selectivity (1 / ``LANES`` in general). Selectivity is per point and
 independent from point to point. The bench's workload run counts the points
-of its blocks 24 to 122 (of 128) over the cycles from the one in which
-``s_axis`` accepts the header of block 24 to the one in which it accepts the
-header of block 123. It prints ``FIGURE points_per_kcycle N`` and
-``FIGURE lanes_per_slice L``, and the top's sign-off goal requires
-N / (40 x L) to be at least 95.
+that the lanes decode from the cycle in which ``s_axis`` accepts the header
+of block 24 (of 128) to the one in which it accepts the header of block 123.
+A point counts as decoded in the cycle in which its row, a later row of its
+block or its block's trailer leaves on ``m_axis``. The bench prints
+``FIGURE points_per_kcycle N`` and ``FIGURE lanes_per_slice L``, and the
+top's sign-off goal requires N / (40 x L) to be at least 95.
+
+Points accepted at the input are not the measure. The input takes a little
+more than the lanes decode at 28 to 32 bits per point, so the stream buffers
+fill during the window, and a count of the blocks accepted in it reads above
+the peak.
 
 Why a row queue per lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
