@@ -161,3 +161,36 @@ test-gate-hold:
 	else \
 	  echo "$(GATE_HOLD_BAD): $$(grep -m 1 "^GATE HOLD FAIL" $$log)"; \
 	fi
+
+# BENCH COUNT
+# The top bench's decoded-point count on bad case data: a row whose point
+# index goes back within its block, and a case without its points file. Each
+# runs the workload test on the RTL in a copy of tests/cases, and the copy
+# left as it is must pass.
+BENCH_COUNT_DIR ?= $(BUILD_DIR)/bench_count
+bench_count_bad = unchanged index_back missing_file
+bench_count_edit_unchanged = true
+bench_count_edit_index_back = sed -i '502s/.*/0000/' $$work/tests/cases/workload.points.hex
+bench_count_edit_missing_file = rm $$work/tests/cases/workload.points.hex
+bench_count_fail_index_back = point index 0 after
+bench_count_fail_missing_file = missing case file tests/cases/workload.points.hex
+
+.PHONY: test-bench-count
+test-bench-count:
+	@$(foreach bad,$(bench_count_bad), \
+	work=$(abspath $(BENCH_COUNT_DIR))/$(bad); rm -rf $$work; mkdir -p $$work/tests; \
+	cp -r tests/cases $$work/tests/cases; \
+	$(bench_count_edit_$(bad)); \
+	for file in $(call design_files,tsf_top) $(gate_hold_models) tb/tsf_tb.sv; do echo $(CURDIR)/$$file; done > $$work/files.f; \
+	( cd $$work && $(SIM) -f files.f --top tsf_tb --seed 1 +test=workload > sim.log 2>&1 ); \
+	if [ $(bad) = unchanged ]; then \
+	  grep -q "^BENCH PASS" $$work/sim.log && ! grep -q "^BENCH FAIL" $$work/sim.log \
+	    || { echo "the bench did not pass the unchanged cases"; tail -5 $$work/sim.log; exit 1; }; \
+	  echo "unchanged: $$(grep -m 1 "^FIGURE points_per_kcycle " $$work/sim.log), BENCH PASS"; \
+	elif cmp -s tests/cases/workload.points.hex $$work/tests/cases/workload.points.hex; then \
+	  echo "$(bad): the edit changed nothing"; exit 1; \
+	elif grep -q "^BENCH FAIL .*$(bench_count_fail_$(bad))" $$work/sim.log; then \
+	  echo "$(bad): $$(grep -m 1 "^BENCH FAIL .*$(bench_count_fail_$(bad))" $$work/sim.log)"; \
+	else \
+	  echo "the bench did not fail on $(bad) with '$(bench_count_fail_$(bad))'"; tail -5 $$work/sim.log; exit 1; \
+	fi;)
