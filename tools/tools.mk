@@ -68,7 +68,7 @@ $(addprefix eq-bad-,$(LEVELS)): eq-bad-%: $(BUILD_DIR)/%/synth/netlist.v
 # slice, the synthesized top (with the slice as its RTL, since it has no
 # views yet).
 CI_PLACED_tsf_slice = $(BUILD_DIR)/tsf_slice/6_detail_place/6_detail_place
-CI_STEPS = ci-bench-tsf_top tool-versions check-four-state-rtl test-four-state check-gate-hold test-gate-hold ci-place \
+CI_STEPS = ci-bench-tsf_top tool-versions check-four-state-rtl test-four-state check-gate-hold test-gate-hold test-bench-count ci-place \
   test-check-floorplan check-scan-shift-tsf_slice test-scan-shift ci-eq-tsf_slice ci-eq-bad-tsf_slice \
   ci-early-tsf_slice ci-early-tsf_top ci-bench-tsf_slice
 CI_DIR = $(BUILD_DIR)/ci
