@@ -213,8 +213,8 @@ def add_workload_blocks(run, number, entries, bases, pass_probability=0.5, predi
 
 # RUNS
 
-def make_workload():
-    run = Run("workload", 1)
+def make_workload(seed=1):
+    run = Run("workload", seed)
     entries = [0, 1, 2, 3]
     bases = workload_queries(run, entries)
     first, last = add_workload_blocks(run, 128, entries, bases, predicates=(1, 2))

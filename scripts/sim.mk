@@ -194,3 +194,24 @@ test-bench-count:
 	else \
 	  echo "the bench did not fail on $(bad) with '$(bench_count_fail_$(bad))'"; tail -5 $$work/sim.log; exit 1; \
 	fi;)
+
+# RATE ON OTHER SEEDS
+# The workload test on the RTL with workloads drawn from other seeds (the
+# committed case is seed 1). It prints each seed's sustained figure and
+# fails only if a run fails.
+RATE_SEEDS ?= 2 3 4 5 6 7 8 9
+RATE_SEEDS_DIR ?= $(BUILD_DIR)/rate_seeds
+
+.PHONY: rate-seeds
+rate-seeds:
+	@$(foreach seed,$(RATE_SEEDS), \
+	work=$(abspath $(RATE_SEEDS_DIR))/seed_$(seed); rm -rf $$work; mkdir -p $$work/tests; \
+	cp -r tests/cases $$work/tests/cases; \
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "model"); import make_cases; make_cases.make_workload($(seed)).write(sys.argv[1])' \
+	  $$work/tests/cases || exit 1; \
+	for file in $(call design_files,tsf_top) $(gate_hold_models) tb/tsf_tb.sv; do echo $(CURDIR)/$$file; done > $$work/files.f; \
+	( cd $$work && $(SIM) -f files.f --top tsf_tb --seed 1 +test=workload > sim.log 2>&1 ); \
+	grep -q "^BENCH PASS" $$work/sim.log && ! grep -q "^BENCH FAIL" $$work/sim.log \
+	  || { echo "seed $(seed): the workload run failed"; grep -m 3 "BENCH FAIL" $$work/sim.log; exit 1; }; \
+	rate=$$(sed -n 's/^FIGURE points_per_kcycle //p' $$work/sim.log); \
+	echo "seed $(seed): $$rate points a kcycle, $$(awk -v rate=$$rate 'BEGIN { printf "%.2f", rate / 80 }')% of 8 points a cycle, $$(grep -m 1 '^INFO points_per_kcycle: .*decoded' $$work/sim.log | sed 's/^INFO points_per_kcycle: //')";)
