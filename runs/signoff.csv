@@ -5,10 +5,10 @@ tsf_slice,bench_idle_start_ns,3155.3
 tsf_slice,bench_lanes_per_slice,2
 tsf_slice,bench_latency_blocks,9
 tsf_slice,bench_latency_max,19
-tsf_slice,bench_pass_all_points_per_kcycle,3839
+tsf_slice,bench_pass_all_points_per_kcycle,3914
 tsf_slice,bench_pass_all_points_per_kcycle_window_end_ns,8879.9
 tsf_slice,bench_pass_all_points_per_kcycle_window_start_ns,5424.9
-tsf_slice,bench_points_per_kcycle,8050
+tsf_slice,bench_points_per_kcycle,7615
 tsf_slice,bench_points_per_kcycle_window_end_ns,15953.3
 tsf_slice,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_slice,bench_ring_reset_sweep_commits,16
@@ -32,10 +32,10 @@ tsf_slice_b0,bench_idle_start_ns,3155.3
 tsf_slice_b0,bench_lanes_per_slice,2
 tsf_slice_b0,bench_latency_blocks,9
 tsf_slice_b0,bench_latency_max,19
-tsf_slice_b0,bench_pass_all_points_per_kcycle,3839
+tsf_slice_b0,bench_pass_all_points_per_kcycle,3914
 tsf_slice_b0,bench_pass_all_points_per_kcycle_window_end_ns,8879.9
 tsf_slice_b0,bench_pass_all_points_per_kcycle_window_start_ns,5424.9
-tsf_slice_b0,bench_points_per_kcycle,8050
+tsf_slice_b0,bench_points_per_kcycle,7615
 tsf_slice_b0,bench_points_per_kcycle_window_end_ns,15953.3
 tsf_slice_b0,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_slice_b0,bench_ring_reset_sweep_commits,16
@@ -59,10 +59,10 @@ tsf_top,bench_idle_start_ns,3155.3
 tsf_top,bench_lanes_per_slice,2
 tsf_top,bench_latency_blocks,9
 tsf_top,bench_latency_max,19
-tsf_top,bench_pass_all_points_per_kcycle,3839
+tsf_top,bench_pass_all_points_per_kcycle,3914
 tsf_top,bench_pass_all_points_per_kcycle_window_end_ns,8879.9
 tsf_top,bench_pass_all_points_per_kcycle_window_start_ns,5424.9
-tsf_top,bench_points_per_kcycle,8050
+tsf_top,bench_points_per_kcycle,7615
 tsf_top,bench_points_per_kcycle_window_end_ns,15953.3
 tsf_top,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_top,bench_ring_reset_sweep_commits,16
@@ -77,7 +77,7 @@ tsf_top,max_delays_ns,11.111
 tsf_top,period_ns,1.111
 tsf_top,power_mw,179.101
 tsf_top,setup_slack_ns,0.067555
-tsf_top,sustained_pct,100.625
+tsf_top,sustained_pct,95.1875
 tsf_top,synth_cells,23329
 tsf_top,timed_endpoints,44310
 tsf_top,wire_length_um,639279
@@ -87,10 +87,10 @@ tsf_top_b0,bench_idle_start_ns,3155.3
 tsf_top_b0,bench_lanes_per_slice,2
 tsf_top_b0,bench_latency_blocks,9
 tsf_top_b0,bench_latency_max,19
-tsf_top_b0,bench_pass_all_points_per_kcycle,3839
+tsf_top_b0,bench_pass_all_points_per_kcycle,3914
 tsf_top_b0,bench_pass_all_points_per_kcycle_window_end_ns,8879.9
 tsf_top_b0,bench_pass_all_points_per_kcycle_window_start_ns,5424.9
-tsf_top_b0,bench_points_per_kcycle,8050
+tsf_top_b0,bench_points_per_kcycle,7615
 tsf_top_b0,bench_points_per_kcycle_window_end_ns,15953.3
 tsf_top_b0,bench_points_per_kcycle_window_start_ns,10279.9
 tsf_top_b0,bench_ring_reset_sweep_commits,16
@@ -105,7 +105,7 @@ tsf_top_b0,max_delays_ns,11.111
 tsf_top_b0,period_ns,1.111
 tsf_top_b0,power_mw,179.241
 tsf_top_b0,setup_slack_ns,0.062767
-tsf_top_b0,sustained_pct,100.625
+tsf_top_b0,sustained_pct,95.1875
 tsf_top_b0,synth_cells,23329
 tsf_top_b0,timed_endpoints,44310
 tsf_top_b0,wire_length_um,639345
