@@ -211,4 +211,6 @@ CI
 --
 
 ``HOME=<empty> CI_THREADS=6 bash .ci/run`` in a fresh clone of commit
-a22e996, beside the record call: 16 passed, 0 failed, 755 s.
+a22e996, beside the record call: 16 passed, 0 failed, 755 s. With
+``CI_THREADS=8`` in a fresh clone of commit 01f973c, alone: 16 passed, 0
+failed, 740 s.
